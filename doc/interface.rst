@@ -40,7 +40,8 @@ The block has two clocks that are asynchronous to each other.
 The core domain enters reset at the third ``clk`` edge after ``rst_n`` falls and leaves it
 at the third ``clk`` edge after ``rst_n`` rises, because ``rst_n`` passes a two-stage
 synchronizer and one distribution register. Its reset state is described in section 10.
-``rst_n`` may assert at any time, and must stay low for at least four ``clk`` cycles.
+``rst_n`` may assert at any time, and must stay low for at least 16 ``clk`` cycles, so
+that the fabric side of the AHB handshake sees every core reset.
 
 3. Lookup Ports
 ---------------
@@ -106,8 +107,9 @@ same cycle.
 
 - ``done_fault`` = 0 means that the core should send the lookup again. Either the
   translation has been written into that port's TLB no later than the cycle of the done
-  event, so that a lookup accepted in the following cycle hits unless a later fill or demap
-  has removed the entry, or the walk was cancelled by a demap.
+  event, so that a lookup accepted in the following cycle hits, unless a later fill or
+  demap has removed the entry or a fill access takes the macros (retry), or the walk was
+  cancelled by a demap.
 - ``done_fault`` = 1 means that no enabled page size of the thread's tables holds a valid
   translation for the context and VA, or that no page size is enabled for the thread.
 
@@ -148,7 +150,8 @@ entry's page size. A context demap removes every entry of the context. A demap a
 
 ``ls_demap_ready`` is low in reset, during a BIST run, and from the cycle after a demap is
 accepted until the cycle after its sweep ends. The sweep starts once every fill that was
-not cancelled has been written, and takes 128 cycles. A lookup accepted in the same cycle
+not cancelled has been written, and takes 130 cycles (128 set reads and two cycles to
+clear the last matches). A lookup accepted in the same cycle
 as a demap is ordered before it. Every lookup accepted later is answered after the sweep,
 so it never uses a removed entry. The return of ``ls_demap_ready`` shows that the demap is
 complete.
@@ -241,8 +244,11 @@ reset. FAIL is the OR of BIST_FAIL. BIST_FAIL is cleared when a run starts.
 
 Every access that reaches core-domain state (a TABLE_HI write, any TABLE read, any BIST
 register access) crosses to the core domain through a handshake and inserts wait states.
-It gets an ERROR response, with no effect, when the core domain is in reset at any time
-during the handshake. A TABLE_HI write or a TABLE read during a BIST run also gets ERROR.
+It gets an ERROR response when the core domain is in reset at any time during the
+handshake, and never stalls the fabric. A TABLE_HI write that reached the core domain
+before the reset may still have been stored, so software must write the word again after
+a core reset in any case. A TABLE_HI write or a TABLE read during a BIST run also gets
+ERROR and has no effect.
 
 6.2 Fabric Reset During a Handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,8 +256,9 @@ during the handshake. A TABLE_HI write or a TABLE read during a BIST run also ge
 The handshake request and its held data are reset only by the core reset, so that a
 fabric reset never cuts a transfer that the core domain has already seen. A handshake that
 is open when ``hresetn`` asserts completes in the core domain, and its response is dropped.
-The first transfer after ``hresetn`` rises is accepted in its address phase, and its data
-phase waits until the old handshake has ended.
+The first transfer after ``hresetn`` rises is accepted in its address phase. If it crosses
+to the core domain, its data phase waits until the old handshake has ended. A TABLE_LO
+write and a transfer that gets ERROR at the bus side complete without waiting.
 
 7. Test Ports
 -------------

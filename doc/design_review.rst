@@ -1,0 +1,147 @@
+Frevo-MMU Design Review
+=======================
+
+Before design work the plan was reviewed by readers who had no part in it and were given
+only the requirements and the plan, and every fault in the table below was shown by a
+concrete case worked through it (rows R from the first reading, rows S from a second).
+
+.. list-table:: Faults found, fixes and coverage
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Joined misses retire in their own thread's order. Six walks hold misses of threads 0
+       and 7 that wait behind unstarted misses of the same threads, which wait for a slot,
+       so no slot is ever freed.
+     - High
+     - A walk ends when its result is known. It writes done, fault and cancel into flags of
+       every linked miss and frees its slot, and joins close in that cycle.
+     - model walk_protocol, test=merge
+   * - R2
+     - Six slots finish a walk only every 5.5 to 6.2 cycles, because a slot stays busy 33 to
+       37 cycles through its fill, and the L2 model put the first beat, not the last, at 24
+       cycles.
+     - High
+     - The L2 returns the last beat 24 cycles after acceptance. The slot is freed when the
+       result is known, the fill goes through a fill buffer, and every step of a first-probe
+       walk is budgeted to at most 30 cycles.
+     - test=workload
+   * - R3
+     - Both ports miss in one cycle and the miss store has one write port, so one miss is
+       lost and its thread never gets a done event. Two same-cycle misses to one page also
+       start two walks.
+     - High
+     - A two-entry flip-flop buffer ahead of the write port takes both, the instruction miss
+       first. Same-cycle misses are compared for joining, and a miss with no room answers
+       retry.
+     - test=both_ports, model lookup_pipeline
+   * - R4
+     - Two walks of context C hit and a context demap of C is accepted one cycle later. It
+       finds no walk in flight, a queued fill writes after the sweep has passed its set, and
+       a later lookup hits the stale translation.
+     - High
+     - A walk is in flight until its last fill write, so queued fills are cancelled, and the
+       sweep starts only once the fill pipeline is empty.
+     - model lookup_pipeline, test=demap
+   * - R5
+     - BIST starts while walks run. L2 beats land in macros under test, so a good block
+       reports fail, and done events are lost, so the load-store unit hangs.
+     - High
+     - Either start first drains the block. Ready goes low, every walk retires with its done
+       events, and every L2 response is received. A run ends in the post-reset state, and a
+       second start is ignored.
+     - test=bist
+   * - R6
+     - The first AHB transfer after ``hresetn`` rises is lost, because a two-stage reset
+       synchronizer keeps the slave in reset for two more cycles. The write is dropped
+       although the port appears to accept it.
+     - High
+     - ``hresetn`` is released synchronously to ``hclk`` and drives the slave's synchronous
+       reset directly. It is timed as an AHB input.
+     - test=fabric_reset
+   * - R7
+     - With ``rst_n`` held low the core side of the handshake never acknowledges, so an AHB
+       access stalls the fabric with ``hreadyout`` low indefinitely.
+     - Medium
+     - An access to core-domain state while the core is in reset, or with a handshake open
+       when ``rst_n`` asserts, ends with an ERROR response.
+     - test=core_reset
+   * - R8
+     - A walk between the two 32-bit halves of a configuration write reads a new base with an
+       old size, and its bucket address lies outside both tables.
+     - Medium
+     - The low half is held in flip-flops, and the whole 64-bit word is written when the high
+       half arrives.
+     - test=ahb
+   * - R9
+     - The table store is not reset, so the first walk after power-up reads an unknown base
+       and ``l2_req_addr`` is unknown. After BIST the store holds the march background.
+     - Medium
+     - An enable flip-flop for each thread and page size is cleared by the core reset and at
+       the end of BIST and set by a configuration write. A miss with no enabled size faults
+       without an L2 request.
+     - four-state reset simulation, test=bist
+   * - R10
+     - A walk hits walk cache tag 9 while another walk writes a new bucket at index 9. The
+       read returns the new bucket, so a mapped page faults.
+     - Medium
+     - A pending write blocks hits on its index. An assertion in the walk cache checks that
+       the data read belong to the tag that hit.
+     - test=faults, test=random
+   * - R11
+     - The IR budget counted less than half the macro power. With each macro's Liberty
+       clock-pin power (1.345 pJ an edge) added, the 17 macros take about 80 mW, and a 32x46
+       register file fed through narrow M5 straps drops about 3.3% alone.
+     - Medium
+     - The M8 straps of each rail are at most 9 um apart over every macro, and each macro's
+       clock is gated while the macro is idle.
+     - sign-off power and ir
+   * - R12
+     - The cell ceiling of 100,000 (150,000 at synthesis) is three times the planned size,
+       so a netlist far above 50,000 cells passes the size check.
+     - Medium
+     - No change to the ceiling, which is twice the estimate because synthesis settings
+       alone move the count by half. Each synthesis is counted against 50,000 cells, and
+       ``WALK_SLOTS`` is set within 4 to 8 to come nearest it.
+     - synthesis record in the runs table
+   * - S1
+     - A lookup accepted after a demap, while the sweep waits for the fill pipeline to empty,
+       hits the translation that the demap removes.
+     - High
+     - Lookup ready is low from the cycle after the demap is accepted until the sweep ends.
+     - test=demap
+   * - S2
+     - A bucket cached before software wrote the missing entry into memory is used again on
+       the next walk, so the repaired page fault repeats.
+     - High
+     - A cached bucket is used only when it holds a matching entry. Otherwise the bucket is
+       read from the L2 and the cached copy is replaced.
+     - test=faults
+   * - S3
+     - A fabric reset during a handshake cuts a transfer that the core domain has seen, so
+       the table configuration can be corrupted, or a late acknowledge completes the next
+       transfer.
+     - Medium
+     - The handshake request and its held data are reset only by the core reset, and a new
+       transfer waits until the old handshake has ended.
+     - test=fabric_reset
+   * - S4
+     - A TABLE_HI write commits with a low half that was held for another word, and writes a
+       mixed entry.
+     - Medium
+     - The held low half carries its word index. A high half without a matching held low
+       half gets ERROR and changes nothing.
+     - test=ahb
+   * - S5
+     - ``hresetn`` asserts asynchronously into the slave's synchronous reset logic, which has
+       no synchronizer, so its flip-flops can go metastable.
+     - Medium
+     - No design change. Both edges of ``hresetn`` must be synchronous to ``hclk``, as the
+       Frevo-MMU Interface and the Frevo-MMU Integration Notes state, and the testbench
+       drives it so.
+     - test=fabric_reset

@@ -1,0 +1,1011 @@
+Frevo-MMU Specification
+=======================
+
+Frevo-MMU is the memory management unit of one core of the server processor. It translates
+the instruction and data virtual addresses of the core's eight threads through two
+set-associative TLBs, walks per-thread hashed page tables in memory on a miss, and fills
+the TLBs with what it finds. It is one flat block in ASAP7 with 17 SRAM macros and about
+50,000 standard cells (estimate), clocked at 800 MHz.
+
+What is seen at the ports and registers, including the page table formats, is specified in
+the Frevo-MMU Interface. What the chip needs in order to place and connect the block is in
+the Frevo-MMU Integration Notes.
+
+1. Design
+---------
+
+1.1 Function and Data Flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup enters on the north edge (instruction) or the west edge (data) and reads the TLB
+of its port. Three cycles later it is answered with a hit, a miss or a retry. A miss is
+recorded in its thread's miss queue. If its context and 8 KB page match a walk in flight,
+it joins that walk, and otherwise it waits for a free walk slot.
+
+A walk slot reads the thread's table configuration, hashes the VA into the thread's table
+for the first enabled page size, and reads the 64-byte bucket from the walk cache or, over
+the south edge, from the L2. A matching entry ends the walk. The walk hands the
+translation to the fill buffer and frees its slot, and the fill buffer writes the 8 KB
+piece into each TLB that has a joined miss. The miss queue then gives each thread's done
+events in request order.
+
+The AHB-Lite slave on the east edge holds the table configuration and the BIST controls.
+A demap from the load-store unit removes translations from both TLBs and cancels the fills
+of matching walks. The BIST controller tests all 17 macros with a march algorithm on the
+core clock.
+
+1.2 Targets
+~~~~~~~~~~~
+
+The specification sets the following targets. Sections 10.3 and 12 to 15 derive the
+sizes and margins that meet them.
+
+.. table:: Targets
+
+   ==================================  ===================================================
+   Item                                Target
+   ==================================  ===================================================
+   Core clock                          800 MHz at SS, 0.63 V, 100 C, 5% OCV
+   Lookup latency                      At most 5 cycles, registered VA to registered PA
+   Tag path                            Tag read, four-way compare and hit in one cycle
+   First-probe walk interval           At most 5.5 cycles, L2 line in 24 cycles
+   BIST run                            At most 20,000 core cycles for all 17 macros
+   Standard cells                      About 50,000 (estimate), ceiling 100,000
+   Utilization and aspect              52% of the core, 1.6 times as wide as tall
+   Static IR drop                      At most 3% of the supply on each rail
+   SLVT cells                          At most 32% of the cells
+   Signal layers                       M1 to M7, every third M7 track left to the core
+   ==================================  ===================================================
+
+1.3 Units
+~~~~~~~~~
+
+The RTL is SystemVerilog, one module per file. SRAMs, clock gates and synchronizers are
+reached only through wrappers. The units and their instances are as follows.
+
+.. table:: Units
+
+   =========================  ================  ==================================================
+   Module                     Instance          Contents
+   =========================  ================  ==================================================
+   ``frevo_mmu``              (top)             Wiring only
+   ``mmu_lookup``             ``u_itlb``,       One lookup pipeline each (``WAYS`` = 2 for the
+                              ``u_dtlb``        ITLB, 4 for the DTLB), valid bits and replacement
+                                                pointers in flip-flops, fill and sweep access
+   ``mmu_missq``              ``u_missq``       Miss write buffer, per-thread queues, join links,
+                                                per-entry flags, in-order retirement, done events
+   ``mmu_walker``             ``u_walker``      Walk slots, hash, probe sequence, entry compare,
+                                                joins, cancel, fill buffer, L2 request and response
+   ``mmu_walk_cache``         ``u_walk_cache``  64 direct-mapped buckets, tags and valid bits in
+                                                flip-flops
+   ``mmu_demap``              ``u_demap``       Demap acceptance, walk cancel, sweep control
+   ``mmu_ahb``                ``u_ahb``         AHB-Lite slave, held low half, handshake to the
+                                                core domain
+   ``mmu_table_cfg``          ``u_table_cfg``   Table store, enable flip-flops, register access
+   ``mmu_bist``               ``u_bist``        March controller, drain, per-macro result
+   ``mmu_reset_sync``         ``u_core_reset``  Core reset synchronizer
+   ``mmu_sram_*``             (in the units)    SRAM wrappers (128x64, 64x256) with BIST collar
+                                                and clock gate
+   ``mmu_regfile_*``          (in the units)    Register file wrappers (32x46, 64x64) with BIST
+                                                collar and clock gates
+   ``mmu_sync``               (in the units)    Two-flop synchronizer
+   ``mmu_clock_gate``         (in wrappers)     Clock gate
+   =========================  ================  ==================================================
+
+2. Clocks, Resets and Modes
+---------------------------
+
+2.1 Clocks
+~~~~~~~~~~
+
+The block has two clocks, which are asynchronous to each other in functional operation.
+
+.. table:: Clocks
+
+   ==========  ===========  ===============  ===========================================
+   Clock       Port         Period           Logic
+   ==========  ===========  ===============  ===========================================
+   Core        ``clk``      1.25 ns          Lookups, miss queue, walker, walk cache,
+                                             demap, table configuration, BIST, the core
+                                             side of the handshake, every macro port
+   Fabric      ``hclk``     2.0 ns           AHB-Lite slave, held low half, the fabric
+                                             side of the handshake
+   ==========  ===========  ===============  ===========================================
+
+Every macro port is clocked by ``clk``, including both ports of the three register files,
+so the memory test runs every macro on the core clock without a clock multiplexer. Each
+macro clock passes a clock gate (``ICGx1_ASAP7_75t_R`` in ``mmu_clock_gate``) that is
+enabled only in cycles that access the macro, with ``scan_en`` on its test enable. The
+flip-flops are not clock gated.
+
+The crossings between the domains are these:
+
+- AHB accesses to core-domain state, by a request and an acknowledge that each pass a
+  two-flop synchronizer (``mmu_sync``), with the address, write data and read data held
+  stable in flip-flops from request to acknowledge (section 9.2)
+- the core reset into the fabric domain, through a two-flop synchronizer, which ends an
+  AHB access to core-domain state with ERROR
+- ``rst_n`` into the core domain, through ``mmu_reset_sync``
+
+In the ``func`` and ``mbist`` modes every path of a crossing, and the path from ``rst_n``,
+is bounded to one core period (1.25 ns) and has no hold check. No other path crosses.
+
+2.2 Resets
+~~~~~~~~~~
+
+Every flip-flop that needs a reset has a synchronous one, because no ASAP7 scan flip-flop
+has an asynchronous reset. Synchronizer stages and data registers have none. The core
+reset ``rst_n`` is asynchronous. It passes the two flip-flops of ``mmu_reset_sync``, and
+the BIST controller registers the result, together with its own end-of-run clear, as the
+reset of every core unit. The core domain therefore enters reset
+at the third ``clk`` edge after ``rst_n`` falls and leaves it at the third edge after
+``rst_n`` rises. The BIST controller itself takes the synchronizer output directly, so its
+result and DONE survive the end-of-run clear. With ``test_mode`` high, ``mmu_reset_sync``
+takes the reset straight from ``rst_n``, so that scan capture controls it.
+
+The fabric reset ``hresetn`` is synchronous to ``hclk`` on both edges and is used
+directly as the synchronous reset of the slave's fabric-side flip-flops. A transfer in the
+first ``hclk`` cycle after it rises is therefore sampled. The handshake request and its
+held data are the exception. They are reset only by the core reset, synchronized to
+``hclk``, so that a fabric reset never cuts a transfer that the core domain has seen.
+
+2.3 Reset in Mid-Traffic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset acts on its own domain alone. The Frevo-MMU Interface, section 10, gives what is
+seen at the ports. The internal state that each reset leaves is as follows.
+
+.. table:: State after each reset
+
+   ======================================  =========================  ======================
+   State                                   Core reset                 Fabric reset
+   ======================================  =========================  ======================
+   TLB valid bits, replacement pointers    Cleared                    Unchanged
+   TLB, walk cache and miss queue macros   Contents kept, unused      Unchanged
+   Walk cache valid bits and tags          Valid bits cleared         Unchanged
+   Miss write buffer, queues and flags     Cleared                    Unchanged
+   Walk slots and fill buffer              Cleared                    Unchanged
+   Demap unit and sweep                    Idle                       Unchanged
+   Table store                             Contents kept              Unchanged
+   Table enables                           Cleared                    Unchanged
+   BIST controller, DONE, BIST_FAIL        Stopped, cleared           Unchanged
+   Core side of the handshake              Idle                       Unchanged
+   Handshake request and held data         Cleared                    Kept
+   Slave state and held low half           Unchanged                  Idle, cleared
+   ======================================  =========================  ======================
+
+A core reset in mid-traffic drops the lookups in both pipelines and the misses that are
+recorded, and none of those misses gets a done event. Walk slots are freed with their L2
+requests outstanding. The L2 belongs to the core reset domain and returns nothing for
+them, and a beat that arrives with no request outstanding for its id is ignored. A demap
+sweep or a BIST run in progress is abandoned, which is safe because every valid bit and
+every enable is cleared. An AHB access to core-domain state that is open, or that starts
+while the core domain is in reset, ends with ERROR once the synchronized core reset reaches
+the slave. In the first cycle after the core domain leaves reset both lookup ports accept,
+and a miss then faults without an L2 request until a table is enabled.
+
+A fabric reset in mid-traffic returns the slave to idle, with ``hreadyout`` high and
+``hresp`` OKAY, and clears the held low half. A handshake that is open completes in the
+core domain, so a TABLE_HI write still commits and a BIST start still starts, and its
+response is dropped when the acknowledge arrives. The first transfer after ``hresetn``
+rises is sampled in its address phase, and its data phase holds ``hreadyout`` low until
+the old handshake has ended. The core domain does not see the fabric reset.
+
+2.4 Modes
+~~~~~~~~~
+
+The block is signed off in three modes. The static inputs are held by case analysis on
+their ports.
+
+.. table:: Modes
+
+   ========  =========================  ==========================  ===============================
+   Mode      Clocks                     Case analysis               Use
+   ========  =========================  ==========================  ===============================
+   func      ``clk`` 1.25 ns,           ``scan_en`` = 0,            Normal operation
+             ``hclk`` 2.0 ns,           ``test_mode`` = 0
+             asynchronous
+   mbist     As func                    As func                     Memory test at speed
+   shift     ``clk`` and ``hclk``       ``scan_en`` = 1,            Scan shift on 16 chains
+             10 ns, timed together      ``test_mode`` = 1
+   ========  =========================  ==========================  ===============================
+
+The BIST controller and the collars are clocked by ``clk`` like the functional logic, so
+``mbist`` needs no case analysis beyond that of ``func``. It is timed as a mode of its own
+so that the memory test at speed has its own sign-off record. In ``shift`` both clocks come
+from the tester at 100 MHz and are timed as related clocks.
+
+The scan chains are inserted by the flow. There are 16, balanced within 10 flip-flops. A
+chain that passes from ``hclk`` flip-flops to ``clk`` flip-flops does so through a lockup
+latch (``DLLx1``), and no chain ends on the first stage of a synchronizer.
+
+3. Lookup Pipeline
+------------------
+
+3.1 Lookup
+~~~~~~~~~~
+
+Each port has its own pipeline (``u_itlb``, ``u_dtlb``) with the same stages. Cycle numbers
+count ``clk`` edges from the edge that accepts the lookup.
+
+.. table:: Lookup pipeline
+
+   ========  ===============================================================================
+   Edge      Action
+   ========  ===============================================================================
+   0         The request is accepted into the port register. VA[19:13] is loaded into the
+             set register, which drives the collar multiplexers of every tag and data macro
+             of the TLB.
+   1         Every tag and data macro of the TLB reads the set. The valid bits and the
+             replacement pointer of the set are sampled at the same edge.
+   1 to 2    Each way compares VA[47:20] and the context with its tag word and ANDs its
+             valid bit. The hit, the way vector and the data words land in flip-flops at
+             edge 2.
+   2 to 3    The data word of the hit way is selected and the PA is formed from its
+             PA[39:13] and VA[12:0]. On a miss the record is offered to the miss queue,
+             which answers in the same cycle.
+   3         The response register holds ``rsp_valid``, status, thread, PA and attributes.
+   ========  ===============================================================================
+
+The latency is three cycles, which leaves two of the five that the specification allows
+for a stage that timing closure may need. The valid bits are sampled at the edge that reads
+the macros. Sampled a cycle later, a fill into an invalid way between the read and the
+compare could make the old tag of that way hit.
+
+A lookup gets retry when its macro read (edge 1) falls in a cycle taken by a fill or a
+sweep access, or when it misses and the miss queue has no room (section 5.1). Every
+accepted lookup gets exactly one response, in order.
+
+3.2 Ready
+~~~~~~~~~
+
+``req_ready`` is a registered output. It is low in reset, and otherwise it follows the
+inverse of a block signal from the demap unit one cycle late. The block signal is high
+from the cycle in which a demap is accepted until its sweep ends, and from the start of a
+BIST run to its end. Ready therefore falls in the cycle after each of these begins, so a
+lookup accepted in the same cycle as a demap is ordered before it.
+
+3.3 Fill
+~~~~~~~~
+
+A fill from the fill buffer takes the TLB's macros for two consecutive accesses. The first
+reads the set in every tag macro. In the cycle after it, the tag words are compared with
+the fill's context and VA, and the way is chosen by the rules of the Frevo-MMU
+Interface, section 8.5 (the way of an entry with the same context and VA, else the
+lowest-numbered invalid way, else the way of the round-robin pointer, which then
+advances). The second access writes the tag and data words of that way, and the
+valid bit is set at the same edge. ``fill_done`` pulses with the fill's tag in the cycle
+after the write.
+
+At the sustained walk rate of section 13, a TLB that is filled by every walk loses two of
+every five access cycles to fills (estimate), and lookups in those cycles get retry.
+
+3.4 Sweep
+~~~~~~~~~
+
+A demap sweep reads one set per cycle in every tag macro of the TLB, 128 sets in all. Each
+way compares its tag word with the demap and clears its valid bit on a match. The macros
+are not written. A context demap matches every entry of the context. A page demap matches
+an entry whose context is equal and whose VA[47:13], formed from the tag's VA[47:20] and
+the set number, agrees with the demap's VA above the entry's original page size.
+
+4. Translation Storage
+----------------------
+
+4.1 Macros
+~~~~~~~~~~
+
+The 17 macros are the following. All are clocked by ``clk`` through a clock gate and carry
+a BIST collar. The macro numbers are the bits of BIST_FAIL (Frevo-MMU Interface, section
+7.1).
+
+.. table:: Macros
+
+   ====================  =======================  =====  =====================================  =======
+   Instances             Master                   Count  Organization                           Bits
+   ====================  =======================  =====  =====================================  =======
+   DTLB tag              ``fakeram7_128x64``      4      One way each, 128 sets                 0-3
+   DTLB data             ``fakeram7_128x64``      4      One way each, 128 sets                 4-7
+   ITLB tag              ``fakeram7_128x64``      2      One way each, 128 sets                 8-9
+   ITLB data             ``fakeram7_128x64``      2      One way each, 128 sets                 10-11
+   Walk cache            ``fakeram7_64x256``      2      Bucket halves, 64 buckets              12-13
+   Miss queue            ``fakeregfile_32x46``    2      Word halves, 8 threads by 4 entries    14-15
+   Table configuration   ``fakeregfile_64x64``    1      32 words used, 8 threads by 4 sizes    16
+   ====================  =======================  =====  =====================================  =======
+
+Read data leave a macro after the clock edge that reads it, so in RTL terms its output is a
+register. The kit's views of these macros are typical only.
+
+4.2 TLB Words
+~~~~~~~~~~~~~
+
+TLB entries hold 8 KB pieces. A larger page is filled as the 8 KB piece that holds the
+missing address, and its original page size is kept in the tag word for demap. Entries are
+tagged by context and VA, not by thread. The tag word has the following fields.
+
+.. table:: TLB tag word
+
+   ========  ====================================================
+   Bits      Field
+   ========  ====================================================
+   27:0      VA[47:20]
+   43:28     Context
+   45:44     Original page size (0 8 KB, 1 64 KB, 2 4 MB, 3 256 MB)
+   63:46     Zero
+   ========  ====================================================
+
+The data word has the following fields.
+
+.. table:: TLB data word
+
+   ========  ====================================================
+   Bits      Field
+   ========  ====================================================
+   26:0      PA[39:13] of the 8 KB piece
+   34:27     Attributes
+   63:35     Zero
+   ========  ====================================================
+
+The valid bits (128 sets by ``WAYS``) and the round-robin pointers (one per set) are
+flip-flops in ``mmu_lookup``.
+
+4.3 Walk Cache Words
+~~~~~~~~~~~~~~~~~~~~
+
+Walk cache word i of the low macro holds entries 0 and 1 of the bucket cached at index i,
+and the same word of the high macro holds entries 2 and 3. Entry 0 or 2 is in bits 127:0
+and entry 1 or 3 in bits 255:128, each in the page table entry format of the Frevo-MMU
+Interface, section 8.3.
+
+4.4 Miss Queue and Table Configuration Words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The miss queue store is one 32 by 92-bit store split over the two register files. Row
+``tid`` x 4 + ``entry`` holds one recorded miss. The word format is given in section 5.2.
+
+The table store holds configuration word n (``tid`` x 4 + page size) at address n, in the
+format of the Frevo-MMU Interface, section 8.1. Addresses 32 to 63 are not used. Bit 63 of
+a stored word is not read, since the enable flip-flops stand for it.
+
+5. Miss Queue
+-------------
+
+5.1 Organization
+~~~~~~~~~~~~~~~~
+
+Each thread has four entries. A two-entry flip-flop buffer sits ahead of the store's one
+write port and can take a miss from each port in the same cycle, the instruction miss
+first. A miss is accepted when its thread holds fewer than four misses, counting those in
+the buffer, and the buffer has room. If only one of two same-cycle misses fits, the data
+miss gets retry. Two misses of the same cycle are compared with each other, and with the
+same context and page the data miss joins the walk of the instruction miss.
+
+A recorded miss is compared with every walk in flight. If the context and VA[47:13] match,
+it is linked to that walk's slot. Otherwise it waits to be given a slot of its own. A miss
+that arrives in the cycle in which its matching walk ends does not join, and is walked on
+its own later.
+
+Each entry carries flags in flip-flops (recorded, port, linked slot, done, fault and
+cancel), and the walk writes done, fault and cancel when it ends. A thread's misses
+retire in the order in which they were recorded, over both ports together. The oldest miss of a
+thread retires when its flags say that the walk has ended and either the walk faulted, it
+was cancelled, or its fill into that port's TLB has been reported by ``fill_done``. Each
+port gives at most one done event per cycle. The order between threads is free.
+
+5.2 Miss Queue Word
+~~~~~~~~~~~~~~~~~~~
+
+.. important::
+
+   **Open item.** The field table of the 92-bit miss queue word, with the split of its
+   bits over the low and high register files, is entered here from the miss queue RTL
+   when it is frozen.
+
+6. Walker
+---------
+
+6.1 Walk Slots
+~~~~~~~~~~~~~~
+
+The walker has ``WALK_SLOTS`` slots, 6 in this design (4 to 8 are allowed). Section 13
+shows that 6 is the fewest that meet the walk interval goal. A free slot is given to a
+recorded miss that is not linked to a walk. A slot holds the thread, context, VA[47:13],
+current page size, bucket address, beat count, the first matching entry found, and a flag
+that permits the bucket to be written into the walk cache. Its slot number is the
+``l2_req_id`` of its L2 request.
+
+6.2 Probe Sequence
+~~~~~~~~~~~~~~~~~~
+
+A walk probes the enabled page sizes of its thread in the order 8 KB, 64 KB, 4 MB,
+256 MB. A thread with no enabled size faults at once, without an L2 request. Each probe
+goes through the following steps.
+
+1. The table word of the thread and page size is read from the table store.
+2. The bucket index H is computed from the page number and the context, and the bucket
+   address is (BASE + H) x 64, as the Frevo-MMU Interface, section 8.2, states.
+3. The walk cache tag at the bucket's index is compared with the bucket address.
+4. On a tag hit the bucket is read from the walk cache and its four entries are compared
+   in one cycle. If one matches, the probe ends. If none does, or on a tag miss, the
+   bucket is requested from the L2.
+5. The L2 returns the bucket as four beats, one entry each. One entry comparator serves
+   every slot, since at most one beat arrives per cycle, and it compares the beat with the
+   walk of the slot named by ``l2_rsp_id``. The slot keeps the first matching entry.
+
+An entry matches when its V bit is set, its SIZE is the probe's page size, its CTX is the
+walk's context, and its VA agrees with the walk's VA above the page size. A probe without a
+matching entry moves on to the next enabled size, and the last one ends the walk with a
+fault.
+
+6.3 Walk End
+~~~~~~~~~~~~
+
+A walk ends when its result is known, one cycle after the last beat or after the walk
+cache read. In that cycle it writes done, fault and cancel into the flags of every miss
+linked to its slot, hands a found translation to the fill buffer, and frees the slot. Joins
+to it close in the same cycle. A miss that waits behind another miss of its own thread
+therefore never holds a slot, and no slot waits for a retirement.
+
+The translation handed to the fill buffer is the 8 KB piece that holds the missing
+address. Its PA[39:13] is the entry's PA above the page size followed by the walk's
+VA[S-1:13], and it keeps the entry's page size and attributes.
+
+6.4 Fill Buffer
+~~~~~~~~~~~~~~~
+
+The fill buffer holds up to ``WALK_SLOTS`` translations, each with a mask of the ports
+whose misses joined the walk and a three-bit tag. It offers each translation to the TLB of
+every port in its mask, and an entry is freed when every fill it needs has been reported
+by ``fill_done`` or it has been cancelled. A walk that ends with a hit while the fill
+buffer is full keeps its slot until an entry is free.
+
+6.5 Cancel
+~~~~~~~~~~
+
+A walk counts as in flight from the grant of its slot until its last fill has been
+written. A page demap cancels every walk in flight, in a slot or in the fill buffer, whose
+context equals the demap's and whose VA[47:28] equals the demap's, because the page size
+is unknown until the walk ends. A context demap cancels every walk of the context. A
+cancelled walk runs to its end but fills nothing, and its misses get done events with
+``done_fault`` = 0.
+
+7. Walk Cache
+-------------
+
+The walk cache holds 64 recent buckets, direct-mapped by physical bucket address. The
+index is bucket address bits 11:6 and the tag is bits 39:12. The 64 tags and valid bits are
+flip-flops, and the buckets are in the two ``fakeram7_64x256`` macros (section 4.3).
+
+A bucket read from the L2 is written in two halves as its beats arrive, entries 0 and 1
+into the low macro and then entries 2 and 3 into the high macro. Writing the low half
+clears the valid bit of the index, and writing the high half sets it with the new tag, so
+a valid tag always covers both halves of the same bucket. A write that is pending at an
+index blocks hits on that index, so a read never returns a bucket other than the one whose
+tag hit. An assertion in the walk cache checks that the data read belong to the tag that
+hit.
+
+A cached bucket is used only when it holds a matching entry. Otherwise the bucket is read
+from the L2 and the cached copy is replaced, so that an entry written into memory after a
+fault is found by the next walk.
+
+Every demap and every committed TABLE_HI write clears every valid bit. A demap also clears
+the write permission of every slot with an L2 read outstanding, so no bucket read before
+the demap is written into the walk cache after it. The walk cache changes only the L2
+traffic, never the translation.
+
+8. Demap
+--------
+
+``u_demap`` accepts a demap when ``ls_demap_valid`` and ``ls_demap_ready`` are high. The
+demap then goes through these steps.
+
+1. In the cycle of acceptance the block signal rises, so both lookup ports and the demap
+   port show ready low from the next cycle.
+2. Every walk in flight is compared with the demap (section 6.5), and the matching ones
+   are marked cancelled, in their slots and in the fill buffer. The walk cache is emptied
+   and the walk cache write permissions are withdrawn (section 7).
+3. The fills in the fill buffer that were not cancelled are written. Fills of walks that
+   end later wait until the sweep is over.
+4. Once the fill pipeline is empty, both TLBs are swept together, which takes 128 cycles
+   (section 3.4).
+5. The block signal falls when the sweep ends, and ready returns in the cycle after.
+
+A demap in progress when a BIST run starts is finished before the drain completes.
+
+9. AHB Slave and Table Configuration
+------------------------------------
+
+9.1 Register Access
+~~~~~~~~~~~~~~~~~~~
+
+``u_ahb`` decodes transfers as the Frevo-MMU Interface, section 6, states. A TABLE_LO
+write is held in the fabric domain with its word index n and a valid flag, and completes
+there with no wait state. Every other access that reaches core-domain state goes through
+the handshake.
+
+A TABLE_HI write whose n matches the held low half sends the whole 64-bit word to the core
+domain. ``u_table_cfg`` writes it into the table store, sets or clears the enable of that
+thread and page size from bit 63, pulses ``flush`` to empty the walk cache, and only then
+acknowledges. A walk therefore reads either the whole old word or the whole new word. A
+TABLE_HI write without a matching held low half gets ERROR in the fabric domain and
+changes nothing.
+
+The walker and the AHB side share the table store. A walker read waits while an AHB read
+uses the read port, and an AHB write uses the write port. A read of a word written in the
+same cycle returns the old word, so the order of a walk and an AHB access in one cycle is
+free and each sees a whole word.
+
+9.2 Handshake
+~~~~~~~~~~~~~
+
+For an access to core-domain state the slave loads the address and data into holding
+flip-flops and raises its request, which passes a two-flop synchronizer into the core
+domain. The core side performs the access and returns the read data and the ERROR flag in
+holding flip-flops with its acknowledge, which passes a two-flop synchronizer back. The
+slave holds ``hreadyout`` low until then. The held values do not change while the request
+is open, so they cross without synchronizers.
+
+The access ends with ERROR when the synchronized core reset is seen at any time during the
+handshake, and for a TABLE_HI write or a TABLE read during a BIST run. A fabric reset does
+not clear the request or its held data (section 2.2), and a new core access waits until
+the old handshake has ended.
+
+10. BIST
+--------
+
+10.1 Algorithm
+~~~~~~~~~~~~~~
+
+The controller runs March C- with a solid and a checkerboard background, one operation
+per cycle on each macro. Its elements are the following, where 0 is the background
+pattern and 1 its inverse.
+
+.. table:: March C- elements
+
+   =======  ===========  ==============  ==========
+   Element  Address      Operations      Per word
+   =======  ===========  ==============  ==========
+   M0       Either       w0              1
+   M1       Up           r0, w1          2
+   M2       Up           r1, w0          2
+   M3       Down         r0, w1          2
+   M4       Down         r1, w0          2
+   M5       Either       r0              1
+   =======  ===========  ==============  ==========
+
+One background therefore takes 10N operations on a macro of N words. Data bit j of a
+write, and of the expected data of a read, is ``invert`` XOR (``checker`` AND (j[0] XOR
+address[0])), so the checkerboard alternates along a word and from word to word.
+
+The collar at each macro multiplexes enable, write enable, address and data from the
+controller, registers the pattern of every read, compares the read data in the next cycle
+and sets a sticky fail flip-flop for the macro. A register file is written on its write
+port and read on its read port.
+
+10.2 Run
+~~~~~~~~
+
+A run is started by a rising edge of ``bist_start`` or by a write of BIST_CTRL bit 0, and
+a start during a run is ignored. The block first drains. Lookup and demap ready go low, a
+demap in progress finishes, every recorded miss is walked and gets its done event, and
+every L2 response is received. The collars then take the macros, and the four geometries
+run at once. When the last read has been compared, the controller pulses the reset of every
+core unit, raises ``bist_done`` and leaves the result in BIST_FAIL. The block is then in the
+state that follows a core reset, with every table disabled, because every macro has been
+overwritten.
+
+10.3 Cycle Count
+~~~~~~~~~~~~~~~~
+
+A run takes 20N march cycles for each geometry (10N operations, two backgrounds). The
+counts are as follows.
+
+.. table:: March cycles by geometry
+
+   ============  ======  =====  ============
+   Geometry      Macros  Words  Cycles
+   ============  ======  =====  ============
+   128 x 64      12      128    2,560
+   64 x 256      2       64     1,280
+   32 x 46       2       32     640
+   64 x 64       1       64     1,280
+   ============  ======  =====  ============
+
+With the geometries in parallel, as built, the run takes 2,560 march cycles plus a few
+cycles to drain an idle block, to compare the last read and to clear. With the geometries
+one after another it would take 5,760. Both are well under the limit of 20,000 cycles, at
+13% and 29% of it. With traffic, the drain adds the time to finish the walks in flight.
+
+11. Protocol Model
+------------------
+
+The walk, join, demap and retire rules are model-checked in Murphi by two models, which
+``make model`` runs. Model ``walk_protocol`` covers the messages between the miss queue,
+the walk slots, the fill buffer and the L2. Model ``lookup_pipeline`` covers the lookup,
+fill and sweep pipeline cycle by cycle, with its tables.
+
+.. important::
+
+   **Open item.** The size of each model, the properties checked (ownership, data, order,
+   deadlock), what each model leaves out, the decisions that the models forced, and each
+   counterexample with the testbench run that repeats it are entered here from the model
+   checker's results.
+
+12. Timing Budget
+-----------------
+
+12.1 Tag Path
+~~~~~~~~~~~~~
+
+The tag path starts at the clock pin of a tag macro and ends at the hit flip-flop. Its
+budget at SS (0.63 V, 100 C) is as follows. Sign-off derates cells and nets by 5% and the
+macros, whose only timing view is typical, by 10%.
+
+.. table:: Tag path budget at SS
+
+   ===========================================================  ===========
+   Item                                                         ps
+   ===========================================================  ===========
+   Core clock period                                            1250
+   Setup uncertainty                                            -40
+   Macro clock to output, 218 ps with 10% derate                -240
+   Clock skew allowance (estimate)                              -60
+   Left for wires, compare and setup, derated                   910
+   Left before the 5% derate                                    867
+   ===========================================================  ===========
+
+The skew allowance covers the clock gate ahead of each macro clock pin, which the flip-flops
+do not have, and the 5% derate on the part of the clock tree that the macro and the hit
+flip-flop do not share.
+
+The path needs about 60 ps of wire from the macro pins to the comparators in the channel,
+about seven gate levels for the 44-bit compare, the valid AND and the four-way OR, and the
+setup of the hit flip-flop. At 30 to 50 ps a level (the SS Liberty gives 28 to 49 ps for
+``NAND2x1_ASAP7_75t_L`` at 20 to 40 ps of input slew and 3 to 6 fF), that is about
+400 ps, or 420 ps derated, which leaves about 490 ps of margin (estimate). Every figure in
+this section that rests on the typical-only SRAM timing views is an estimate until
+sign-off.
+
+12.2 Other Paths
+~~~~~~~~~~~~~~~~
+
+The paths expected to bind after the tag path are these:
+
+- the join compare of a new miss (context and VA[47:13], 51 bits) against every walk slot
+  and the other port's miss, into the miss queue link
+- the 512-bit walk cache bucket into four entry comparators and the first-match select,
+  which follows a 240 ps macro read like the tag path
+- the bucket address adder (34 bits), which has a cycle of its own after the hash
+- the collar multiplexers on the TLB macro pins, where the set register drives 8 (DTLB)
+  or 4 (ITLB) tag and data macros, with a setup of 50 ps (55 ps derated)
+
+The macro inputs also need 50 ps of hold at every corner (55 ps derated), so hold repair
+adds a few buffers ahead of each macro input. Hold is checked at FF with 8 ps of
+uncertainty.
+
+12.3 Ports
+~~~~~~~~~~
+
+Every port except the clocks and resets is registered at the boundary. The port budgets
+of the Frevo-MMU Integration Notes, section 3, leave the following time inside the block
+before the setup uncertainty and derates.
+
+.. table:: Time left inside the block at each edge
+
+   ========  ==========  ============  ==========  ===========
+   Edge      Clock       Period (ps)   Input (ps)  Output (ps)
+   ========  ==========  ============  ==========  ===========
+   North     ``clk``     1250          800         750
+   West      ``clk``     1250          750         700
+   South     ``clk``     1250          600         600
+   East      ``hclk``    2000          1100        1100
+   East      ``clk``     1250          350         350
+   ========  ==========  ============  ==========  ===========
+
+The test ports on the east edge are budgeted against ``clk`` and go straight to their
+port registers. Of the functional edges the south edge leaves the least time, because the
+L2 is far away, so the L2 port registers are placed at the south edge beside the walk
+cache.
+
+13. Walk Throughput
+-------------------
+
+A first-probe walk is one whose first probe finds the matching entry in a bucket that the
+walk cache does not hold. Its slot is busy from the grant to the next grant as follows, with
+``l2_req_ready`` high and the L2 returning the last beat 24 cycles after accepting the
+request.
+
+.. table:: Slot life of a first-probe walk
+
+   ======  ============================================================================
+   Edge    Step
+   ======  ============================================================================
+   0       Slot granted. The miss queue word and the table word are read.
+   1       Hash of the page number and the context registered.
+   2       Bucket address (BASE + H) registered.
+   3       Walk cache tag compared, L2 request register loaded.
+   4       L2 request accepted.
+   28      Last beat received, 24 cycles after acceptance.
+   29      Last entry compared. The walk ends and the slot is freed.
+   30      Slot granted to the next miss.
+   ======  ============================================================================
+
+A slot is therefore busy for at most 30 cycles on a first-probe walk, of which the L2
+takes 24 and the block 6. With ``WALK_SLOTS`` = 6, a sustained miss stream finishes one
+walk every 30 / 6 = 5.0 cycles, against the goal of 5.5. The goal allows a slot life of
+33 cycles, so 3 cycles are spare for L2 stalls, table store conflicts and grant
+collisions. Five slots would give 6.0 cycles and miss the goal. In general the interval is
+(L + 6) / ``WALK_SLOTS`` for an L2 that returns the last beat L cycles after acceptance.
+The L2 response channel carries four beats per walk, 80% of its capacity at one walk every
+five cycles, and it limits the interval to four cycles however many slots there are.
+
+14. Floorplan
+-------------
+
+14.1 Outline
+~~~~~~~~~~~~
+
+The outline is a rectangle 1.6 times as wide (east-west) as it is tall, at 52%
+utilization of cells and macros together. It is derived as follows.
+
+.. table:: Outline
+
+   ===============================================  ===================
+   Item                                             Area (um2)
+   ===============================================  ===================
+   12 ``fakeram7_128x64``, 16.72 x 21.6 um          4,333.8
+   2 ``fakeram7_64x256``, 33.25 x 46.8 um           3,112.2
+   2 ``fakeregfile_32x46``, 6.08 x 16.8 um          204.3
+   1 ``fakeregfile_64x64``, 8.36 x 28.0 um          234.1
+   Macros                                           7,884.4
+   Standard cells, before synthesis (estimate)      6,500
+   Standard cells, measured at synthesis            *(entered at RTL freeze)*
+   Cells and macros                                 14,384.4
+   Core at 52%                                      27,662
+   ===============================================  ===================
+
+At 1.6:1 this core is 210.4 um wide and 131.5 um tall, which is 3,896 sites of 0.054 um by
+487 rows of 0.27 um (27,663 um2). The outline is fixed at RTL freeze from the measured
+synthesis area, and the core is then sized again from that figure at the same utilization
+and aspect.
+
+14.2 Macro Groups
+~~~~~~~~~~~~~~~~~
+
+The macros are placed by data flow. The native pins of every macro are on its west edge on
+M4, and every orientation used keeps them on a vertical edge. Each TLB is a sandwich of
+two macro columns whose pin edges face a shared logic channel of about 20 um. The tag
+column is mirrored (``MY``, pins east) and the data column is not (``R0``, pins west). The
+channel holds that TLB's collars, comparators, way select and response registers.
+
+.. table:: Macro groups
+
+   =====================  ================================  ====================  =========================================
+   Group                  Arrangement                       Place                 Reason
+   =====================  ================================  ====================  =========================================
+   DTLB (8)               Two columns of four, 53.4 x       West, set back        Data lookups and demaps enter and leave
+                          86.4 um                           15 um from the west   on the west edge
+                                                            edge
+   ITLB (4)               Two columns of two, 53.4 x        North centre, set     Instruction lookups enter and leave on
+                          43.2 um                           back 15 um from the   the north edge
+                                                            north edge
+   Walk cache (2)         Facing pair with a 20 um          South centre, on the  L2 beats enter on the south edge and go
+                          channel, low ``MY``, high         south edge            straight to the bucket compare
+                          ``R0``, 86.5 x 46.8 um
+   Miss queue (2)         Facing pair                       Centre, beside the    Written on a miss, read when a slot
+                                                            walker                starts
+   Table store (1)        Pins facing west                  Centre east           Read by the walker, written from the AHB
+                                                                                  side
+   =====================  ================================  ====================  =========================================
+
+The walker sits in the middle of the die between the walk cache and the two TLBs. The AHB
+slave and the BIST controller sit on the east side. A gap between a macro and the core edge
+is either zero or at least 15 um, because rows shorter than 14 um get no tap cells. Gaps
+between macros narrower than 15 um carry a placement blockage. The macros within a column
+abut.
+
+14.3 Pins
+~~~~~~~~~
+
+The pins are placed by edge as follows.
+
+.. table:: Pin edges
+
+   ========  ===============================================================  =======
+   Edge      Ports                                                            Pins
+   ========  ===============================================================  =======
+   North     ``if_*``                                                         128
+   West      ``ls_*`` (lookup and demap), ``clk``, ``rst_n``                  184
+   South     ``l2_*``                                                         178
+   East      ``hclk``, ``hresetn``, AHB-Lite, ``scan_*``, ``test_mode``,      124
+             ``bist_*``
+   ========  ===============================================================  =======
+
+14.4 Routing Layers
+~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M1 to M7. Every third M7 track over the whole block is reserved for
+the core's load-store-to-L2 buses, as a routing obstruction that the floorplan script
+writes and that the LEF abstract shows (Frevo-MMU Integration Notes, section 4). The
+block's own south-to-north buses, the L2 beats into the walker and the fills out to the
+ITLB, therefore compete for M5 and M6, which is why the walker sits between the walk cache
+and the ITLB. M8 and M9 carry only power.
+
+15. Power Grid and IR Drop
+--------------------------
+
+15.1 Grid
+~~~~~~~~~
+
+The grid has the following layers. The pitch is that of each rail.
+
+.. table:: Power grid
+
+   ========  ==========  =========  ========  ===========================================
+   Layer     Direction   Width      Pitch     Use
+   ========  ==========  =========  ========  ===========================================
+   M1, M2    Rows        0.018 um   Rows      Standard-cell rails
+   M5        Vertical    0.12 um    2.16 um   Straps over cells and macros, joined to
+                                              the M2 rails and the macros' M4 pins
+   M6, M7    None        None       None      Via stacks only
+   M8        Horizontal  1.6 um     9 um      Straps over the whole block
+   M9        Vertical    1.6 um     9 um      Straps, which are the block's supply pins
+   ========  ==========  =========  ========  ===========================================
+
+The M5 straps run over the macros without a break, so every M5 segment over a macro is fed
+from M8 at both ends, and the M8 straps of each rail are at most 9 um apart over every
+macro. The miss queue register files, 6.08 um wide, are placed on the M5 strap grid so that
+three straps of each rail cross them. Every crossing of an M5 strap with an M8 strap of its
+rail carries a via stack with at least eight cuts on each level. The M6 and M7 pieces of the
+via stacks lie only on M7 tracks that are not reserved. M6 and M7 carry no straps, so their
+tracks stay free for the long buses.
+
+15.2 Macro Power
+~~~~~~~~~~~~~~~~
+
+The supply at TT is 0.7 V, the voltage of the kit's TT Liberty and of the macros' views,
+so the limit of 3% is 21 mV on each rail. The power counted for each macro is the
+specification's estimate plus the Liberty's clock-pin power and leakage. The Liberty gives
+1.345 pJ for each rising and each falling transition of a clock pin, so a pin clocked every
+cycle takes 2.69 pJ a cycle, 2.15 mW at 800 MHz. Counting the rising edge alone would give
+1.08 mW. A register file has two clock pins. The ceiling, with every macro clocked every
+cycle, is as follows.
+
+.. table:: Macro power ceiling at 800 MHz
+
+   ========================  =====  ==========  ==========  =========  ==========  ==========
+   Master                    Count  Estimate    Clock pins  Leakage    Each        All
+                                    (mW)        (mW)        (mW)       (mW)        (mW)
+   ========================  =====  ==========  ==========  =========  ==========  ==========
+   ``fakeram7_128x64``       12     2.0         2.15        0.13       4.28        51.4
+   ``fakeram7_64x256``       2      4.0         2.15        0.13       6.28        12.6
+   ``fakeregfile_32x46``     2      1.5         4.30        0.13       5.93        11.9
+   ``fakeregfile_64x64``     1      1.5         4.30        0.13       5.93        5.9
+   Total                     17                                                    81.7
+   ========================  =====  ==========  ==========  =========  ==========  ==========
+
+About 80 mW is therefore a ceiling for the 17 macros, 117 mA on each rail at 0.7 V. The
+standard cells add their own current, spread over the core at a small fraction of a
+macro's density.
+
+15.3 Drop
+~~~~~~~~~
+
+The worst place is a miss queue register file, which draws 8.5 mA at the ceiling on
+102 um2. A strap that carries a current spread evenly along it, i per um, and is fed at
+both ends of a span L drops i R L\ :sup:`2` / 8 in the middle. An M5 strap 0.12 um wide
+has R = 3.86 ohm per um (the platform's 19.3 ohm per um at the minimum width of 0.024 um).
+Three straps of each rail cross the register file, so i is 8.5 mA / (3 x 16.8 um) =
+0.168 mA per um.
+
+Fed only at the ends of the register file (L = 16.8 um), the M5 straps alone drop 22.9 mV,
+3.3%, which is over the limit. With the M8 straps at most 9 um apart (L = 9 um) they drop
+6.6 mV. The rest of the path adds as follows, at the ceiling.
+
+.. table:: Drop at a miss queue register file, at the ceiling (estimate)
+
+   ==========================================================  ==========  ==========
+   Part of the path                                            mV          Of 0.7 V
+   ==========================================================  ==========  ==========
+   M4 pins to the M5 straps                                    0.4         0.05%
+   M5 straps between M8 straps 9 um apart                      6.6         0.94%
+   Via stacks from M5 to M8                                    5.3         0.76%
+   M8 strap to the nearest M9 strap                            2.6         0.37%
+   M8 to M9 vias and the M9 pins (allowance)                   0.5         0.07%
+   Total                                                       15.4        2.2%
+   Limit                                                       21.0        3.0%
+   ==========================================================  ==========  ==========
+
+Each via stack carries the 1.5 mA that one 9 um span of M5 strap collects. With eight cuts
+on each level at the platform's 11.8 ohm (V5), 8.2 ohm (V6) and 8.2 ohm (V7) a cut, a stack
+has 3.5 ohm. Each M8 strap over the register file collects 4.5 mA from three stacks and
+carries half of it to the M9 strap on either side, at most 4.5 um away, at 0.25 ohm per um
+(1.6 um wide at 0.4 ohm a square).
+
+The other macros draw less current per micron of strap, so their M5 part is smaller. It is
+about 3.9 mV for the table configuration file (three straps of each rail over 28 um), and
+under 2 mV for the SRAMs, which have seven (``fakeram7_128x64``) or fifteen
+(``fakeram7_64x256``) straps of each rail over them. The macro clocks are gated, so the
+clock-pin power, nearly three quarters of a register file's ceiling, is drawn only in
+cycles that access the macro. Sign-off takes the activity of the workload
+run, in which the miss queue files are written once per miss and read once per walk, so
+the drop that it measures lies below this ceiling. The resistances above are the
+platform's, and sign-off uses its own, so the figures of this section are estimates until
+the first routed database has been through sign-off power and IR.
+
+16. Verification and Sign-off
+-----------------------------
+
+16.1 Testbench
+~~~~~~~~~~~~~~
+
+The self-checking testbench is written from this specification and the Frevo-MMU
+Interface, apart from the RTL, and checks every port against a reference model. It drives
+``hresetn`` with both edges synchronous to ``hclk``. Its runs are the following.
+
+.. table:: Testbench runs
+
+   ======================  ====================================================================
+   Run                     Covers
+   ======================  ====================================================================
+   ``test=workload``       Sustained first-probe misses with the L2 returning the last beat 24
+                           cycles after acceptance. Prints ``FIGURE walk_interval_cycles`` and
+                           gives the activity for power.
+   ``test=lookup``         Hits, misses and retries on both ports, fill placement and
+                           replacement, retry on fill collisions. Prints
+                           ``FIGURE lookup_latency_cycles``.
+   ``test=bist``           BIST from ``bist_start``, from BIST_CTRL and from both at once, with
+                           six walks in flight, every miss getting one done event, lookups right
+                           after ``bist_done``, the result registers. Prints
+                           ``FIGURE bist_cycles``.
+   ``test=demap``          Page and context demaps at each cycle from 4 before to 4 after a
+                           matching hit, lookups after demap acceptance, walk cancel and the
+                           walk cache flush.
+   ``test=both_ports``     Both ports missing every cycle for 1,000 cycles (same thread,
+                           different threads, same page), with exactly one done event or retry
+                           per miss.
+   ``test=core_reset``     ``rst_n`` in mid-traffic, a lookup in the first cycle after it, AHB
+                           accesses with ``rst_n`` held low and asserted mid-handshake.
+   ``test=fabric_reset``   ``hresetn`` in mid-traffic and during a handshake, an AHB write in the
+                           first cycle after it rises, then readback.
+   ``test=ahb``            The register map, ERROR cases, TABLE_HI without a matching low half,
+                           and a thread's configuration rewritten while it misses, with every
+                           ``l2_req_addr`` checked to lie in the old or the new table.
+   ``test=faults``         Page faults, threads with no enabled size, probes of every size, a
+                           repaired fault found on the next walk, walk cache index collisions.
+   ``test=merge``          Joins from both ports and several threads, a miss in the cycle in
+                           which its walk ends, and six walks holding misses that wait behind
+                           their threads' unstarted misses.
+   ``test=random``         Constrained random traffic on every port against the reference model.
+   ======================  ====================================================================
+
+Sign-off reads the printed figures as ``bench_walk_interval_cycles``,
+``bench_lookup_latency_cycles`` and ``bench_bist_cycles`` and holds them to the goals of
+section 1.2. It also runs every run on the synthesized and the final netlists, which
+includes the BIST run on the final netlist.
+
+16.2 Sign-off
+~~~~~~~~~~~~~
+
+The block is signed off by the installed ``signoff`` command at one level, ``frevo_mmu``,
+in the modes ``func``, ``mbist`` and ``shift`` at the SS, TT and FF corners, against the
+specification's limits. It checks the testbench on RTL and netlists, coverage, mutants,
+equivalence, crossings, setup and hold with extracted parasitics and 5% OCV, the port
+budgets and the skew at the port registers, slew, capacitance and fanout, placement,
+routing, the power grid, power and static IR drop from the workload run, DRC and LVS. The
+block is done when one run gives SIGNOFF PASS and the project's own scripts pass.
+
+16.3 Own Scripts
+~~~~~~~~~~~~~~~~
+
+The project's own scripts cover what the command does not measure:
+
+- the scan shift simulation, which shifts patterns through every chain of the final
+  netlist and compares them at ``scan_out``
+- the four-state reset simulation (Icarus), in which no control output is unknown after
+  reset, with a lookup in the first cycle after it
+- the floorplan and scan target check, which holds the placed design and the flow's
+  settings to this specification's utilization, set-backs and keep-outs, pin edges, macro
+  orientations, reserved M7 tracks, routing layers, 16 chains balanced within 10
+  flip-flops and SLVT share
+- the protocol models, run by ``make model`` outside CI (section 11)

@@ -1,0 +1,31 @@
+// ---------------------------------------------------------------------------
+// fakeregfile_32x46.sv  Simulation model of the 32x46 register file
+// ---------------------------------------------------------------------------
+
+module fakeregfile_32x46 (
+  output logic [45:0] rdata_out,
+  input  logic [4:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic [45:0] wdata_in,
+  input  logic [4:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [45:0] wmask_in,
+  input  logic        rclk,
+  input  logic        wclk
+);
+
+  logic [45:0] mem [32];
+
+  // Masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // A read of the word written at the same edge returns the old data
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+// ---------------------------------------------------------------------------
+// fakeregfile_64x64.sv  Simulation model of the 64x64 register file
+// ---------------------------------------------------------------------------
+
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic [5:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic [63:0] wdata_in,
+  input  logic [5:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        wclk
+);
+
+  logic [63:0] mem [64];
+
+  // Masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // A read of the word written at the same edge returns the old data
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
