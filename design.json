@@ -1,0 +1,80 @@
+{
+  "top": "frevo_mmu",
+  "files": [
+    "rtl/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "frevo_mmu_tb",
+    "files": [
+      "tb/mmu_ref_model.sv",
+      "tb/mmu_l2_model.sv",
+      "tb/mmu_ahb_master.sv",
+      "tb/frevo_mmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lookup",
+      "+test=bist",
+      "+test=demap",
+      "+test=both_ports",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=ahb",
+      "+test=faults",
+      "+test=merge",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mmu_ref_model.sv",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/frevo_mmu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_walk_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
