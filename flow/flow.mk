@@ -1,0 +1,82 @@
+# ---------------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan and placement stages
+# ---------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_WORK     ?= $(CURDIR)/build/flow
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/frevo_mmu/base
+FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/frevo_mmu/base
+FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/frevo_mmu/base
+
+# Four threads on every stage, so that a run repeats exactly
+FLOW_THREADS   = 4
+
+# Yosys maps flops to DFFHQx4, which has no scan twin, unless it is barred.
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# CI's checks read the globally placed, stitched database.
+SYNTH_ODB      = $(FLOW_RESULTS)/1_synth.odb
+FLOORPLAN_ODB  = $(FLOW_RESULTS)/2_floorplan.odb
+GLOBAL_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
+DETAILED_ODB   = $(FLOW_RESULTS)/3_place.odb
+PLACED_ODB     = $(GLOBAL_ODB)
+OPENROAD_PYTHON = openroad -exit -no_splash -threads $(FLOW_THREADS) -python
+
+.PHONY: synth floorplan place cts ci-place place-report check-floorplan-case
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# Both corners from the clock tree on, so that hold is repaired at the fast one
+cts: place
+	$(ORFS) CORNERS="WC BC" cts
+
+# ---------------------------------------------------------------------------
+# Landing checks, through global placement
+# ---------------------------------------------------------------------------
+
+# CI stops after global placement and stitching. It fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or a supply pin
+# off its net; pdn.tcl has already checked the grid itself.
+ci-place: floorplan
+	$(ORFS) $(GLOBAL_ODB)
+	FLOW_ODB=$(GLOBAL_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	! grep -E "not found|unconstrained endpoint|CHECK FAIL" $(FLOW_LOGS)/ci_checks.log
+
+# ---------------------------------------------------------------------------
+# Placed timing at the slow corner, worst paths and layout picture
+# ---------------------------------------------------------------------------
+
+place-report: place
+	FLOW_ODB=$(DETAILED_ODB) FLOW_IMAGE=$(FLOW_WORK)/frevo_mmu_placed.png \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# ---------------------------------------------------------------------------
+# Floorplan check on a known bad input
+# ---------------------------------------------------------------------------
+
+# check_floorplan.py must fail on a copy of the placed block with one fault of
+# each kind, and name every fault in tests/cases/floorplan_bad.expected.
+check-floorplan-case: ci-place
+	CASE_IN=$(GLOBAL_ODB) CASE_OUT=$(FLOW_WORK)/floorplan_bad.odb \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) tests/cases/floorplan_bad.tcl
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_WORK)/floorplan_bad.odb \
+	  --floorplan $(FLOORPLAN_ODB) --config flow/config.mk > $(FLOW_LOGS)/floorplan_bad.log 2>&1
+	while read -r line; do \
+	  grep -qF -- "$$line" $(FLOW_LOGS)/floorplan_bad.log || { echo "not reported: $$line"; exit 1; }; \
+	done < tests/cases/floorplan_bad.expected

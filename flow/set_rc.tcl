@@ -1,0 +1,11 @@
+# ---------------------------------------------------------------------------
+# set_rc.tcl  Layer resistance and capacitance for estimates
+# ---------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives the supply layers no resistance, which stops power grid
+# analysis (PSM-0021). The resistances are the extraction rules' values. No
+# signal runs on M8 or M9, so their capacitance is a token.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
