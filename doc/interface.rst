@@ -379,6 +379,12 @@ L2 and the cached copy replaced, so that an entry written into memory after a fa
 found on the next walk. The walk cache is emptied by every demap and every table
 configuration write, so the L2 traffic and not the translation is all that it changes.
 
+The walk cache holds 64 buckets, indexed by bits 11:6 of the bucket address. A probe is
+served without an L2 request when its bucket was read from the L2 by an earlier probe
+whose walk has given its done events, no bucket of the same index has been read from the
+L2 since, no demap or TABLE_HI write has been accepted since, and the bucket holds a
+matching entry.
+
 8.5 TLB Fill and Replacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -619,17 +619,296 @@ one after another it would take 5,760. Both are well under the limit of 20,000 c
 11. Protocol Model
 ------------------
 
-The walk, join, demap and retire rules are model-checked in Murphi by two models, which
-``make model`` runs. Model ``walk_protocol`` covers the messages between the miss queue,
-the walk slots, the fill buffer and the L2. Model ``lookup_pipeline`` covers the lookup,
-fill and sweep pipeline cycle by cycle, with its tables.
+11.1 Models
+~~~~~~~~~~~
 
-.. important::
+The walk, merge, demap, fill and retire rules are checked with two Murphi
+models before the walker and miss queue RTL is written. Both are run by
+``make model`` (rumur 2025.02.02, verifier compiled with ``gcc -std=c11 -O2
+-mcx16``, two verifier threads, a limit of 300 s per model). A verifier error,
+a liveness failure, a time-out or a missing tool fails the target.
 
-   **Open item.** The size of each model, the properties checked (ownership, data, order,
-   deadlock), what each model leaves out, the decisions that the models forced, and each
-   counterexample with the testbench run that repeats it are entered here from the model
-   checker's results.
+``model/walk_protocol.m`` works at the level of transfers. Each rule is one
+message or one internal step: a miss recorded, a join, a walk start, an L2
+request and its beats, a walk end, a fill write, a done event, a page or
+context demap and its sweep, and a table configuration write. A beat for a
+slot that is not reading, or a second request on one ``l2_req_id``, is an
+error.
+
+``model/lookup_pipeline.m`` works by clock edge. One rule firing is one edge
+of ``clk``, with every input chosen freely. It has two start states that
+share no variables. The first follows one TLB through lookup, fill, demap and
+sweep. The second follows misses from both ports through the two-entry miss
+buffer into the queue store. A macro conflict only turns a lookup into a
+retry, which records nothing, so the two parts need not run together.
+
+The sizes checked are given in the following table.
+
+.. table:: Model sizes
+
+   ===================  ==========================================================
+   Model                Size
+   ===================  ==========================================================
+   walk protocol        2 walk slots, 3 threads of one context holding up to 2,
+                        2 and 1 misses, 2 pages in one 256 MB region, 2 beats
+                        per bucket, one-entry fill buffer, one walk cache entry
+   lookup pipeline,     one TLB of 2 sets by 2 ways, 2 contexts, page p in set
+   fill and demap       p, one walk slot, two-entry fill buffer, one fill write
+                        stage, sweep of one set per cycle
+   lookup pipeline,     2 threads of one context, 2 pages, miss buffer of 2,
+   double miss          2 misses recorded per thread, one walk
+   ===================  ==========================================================
+
+The last run gave the following results.
+
+.. table:: Model check results
+
+   ================  ==========  ============  ========  ===========
+   Model             States      Rules fired   Time      Result
+   ================  ==========  ============  ========  ===========
+   walk protocol     604,114     4,656,476     70 s      no error
+   lookup pipeline   195,250     6,600,342     80 s      no error
+   ================  ==========  ============  ========  ===========
+
+The whole target took 2 min 33 s including generation and compilation. Of
+the lookup pipeline states, 149,167 belong to the fill and demap part.
+
+11.2 Properties Checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The properties below hold in every reachable state of the sizes in section 11.1.
+
+.. table:: Properties
+
+   ==========  =================================================================
+   Kind        Property
+   ==========  =================================================================
+   Ownership   A miss linked to a walk has that walk in flight. A miss waiting
+               for its fill has the fill pending for its port. No two
+               uncancelled walks in flight have the same context and page. An
+               ``l2_req_id`` with beats outstanding belongs to a reading slot,
+               and no slot issues a second request before its four beats.
+   Data        No lookup accepted after a demap hits a translation that the
+               demap removes. No translation covered by a demap is written
+               after its sweep, and none is left valid when the sweep ends. No
+               bucket whose L2 read was requested before a demap or table
+               write is written into the walk cache after it, and the walk
+               cache never serves such a bucket. A fill never writes a second
+               copy of a translation into a set.
+   Order       Done events of a thread leave in record order, and each miss
+               gets exactly one. A recorded miss is held in the buffer or the
+               store until its done event, and neither overflows.
+   Progress    From every reachable state, a state with no miss recorded, no
+               walk or fill in flight and no demap pending can be reached
+               (rumur liveness). In the pipeline model, every demap and every
+               fill completes, and every recorded miss gets its done event.
+   ==========  =================================================================
+
+In the walk protocol model, TLB contents are not kept and every lookup may
+miss. The sweep is one step there, so a lookup after a demap can hit a
+removed translation only if that translation is written after the sweep, and
+that write is what the model flags. The lookup pipeline model keeps the TLB
+and checks the hit itself.
+
+11.3 Rules Decided for the Models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification leaves the following points open, and the models
+fix them as stated. Each rule is one that the RTL must follow, and the
+specification should state it.
+
+#. A free slot starts the oldest unstarted miss of a thread. The order
+   between threads is free. When a miss is started, its context and page are
+   compared with the walks in flight again, and it joins a matching walk
+   instead of starting one.
+#. A miss recorded in the cycle in which a matching walk ends does not join
+   that walk. It is walked later.
+#. A cancelled walk takes no joins. It still receives all four beats of its
+   outstanding request before its slot is freed, because the slot number is
+   the ``l2_req_id``. Its misses get ``done_fault`` = 0 when the walk ends.
+   Cancel takes precedence over fault.
+#. ``l2_rsp_ready`` never falls outside reset, so the last beat can't be
+   refused. A walk whose hit finds the fill buffer full keeps its result in
+   the slot, and the slot is freed when the result enters the fill buffer.
+#. A hit's done event is given in or after the cycle in which the fill is
+   written into the TLB of the miss's own port. When a demap cancels a fill
+   still in the buffer, the misses waiting for it complete with
+   ``done_fault`` = 0 at once.
+#. A bucket counts as read from the first cycle in which ``l2_req_valid`` is
+   high for it, not from its acceptance. A demap or a TABLE_HI write blocks
+   caching of every bucket read before it, and empties the walk cache. The
+   interface specification states the block for demaps in its demap section
+   and for both in its walk cache paragraph, and should give this one point
+   in time for both.
+#. The demap compare runs in the cycle of acceptance against the walk slots,
+   the fill buffer and the fill write stage, and takes effect at the next
+   edge wherever the walk's result is then. A walk that ends at that edge is
+   cancelled on its way into the fill buffer. A fill written at the edge of
+   acceptance is in the TLB and is removed by the sweep.
+#. The cancel compare uses the context and VA[47:28], never the exact page,
+   because a walk of one page can end with a large page that covers another.
+#. Fills go on between demap acceptance and the start of the sweep, and the
+   sweep starts at the first edge at which no uncancelled fill is in the
+   buffer or the write stage and the macro is free. During the sweep the
+   macro is taken at every edge, so fills wait.
+#. A fill reads the set and writes one edge later. The way is chosen from the
+   tags read and the valid bits of that same cycle. The round-robin pointer
+   advances only when it chose the way.
+#. A lookup's hit uses the tags read at its macro edge and the valid bits of
+   that same cycle, after any sweep clear at that edge.
+#. The miss buffer's room check counts the entry that drains into the store
+   at the same edge. The data miss's check also counts an instruction miss
+   of the same thread recorded at that edge. A data miss that matches a
+   waiting instruction miss of the same cycle is linked to it, and joins its
+   walk when that walk starts.
+
+The models also showed two points that need no new rule but should be
+stated.
+
+* Cancelling buffered fills and making the sweep wait for uncancelled fills
+  each prevent a removed translation from being written after the sweep. The
+  pipeline model passes with either one removed and fails with both removed,
+  and the walk protocol model passes without the cancel. The specification
+  keeps both. The testbench should cover each.
+* With the timing of rules 7 and 9, the macro is taken by a fill or by the
+  sweep at every edge from the edge after acceptance to the end of the sweep.
+  A lookup accepted in the same cycle as a demap therefore gets retry in
+  this timing. Dropping ready one cycle later than specified also passes the
+  model, because every lookup in that window gets retry. Ready low remains
+  necessary wherever the RTL can leave the macro idle in that window.
+
+11.4 What the Models Leave Out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The R1 size of the design review, 2 slots and 3 threads with 3 misses each,
+did not finish within the limit in any form of the walk protocol model that
+was tried. Smaller forms gave the following results.
+
+.. table:: Walk protocol model runs at larger sizes
+
+   ==========================================================  ===============================
+   Form                                                         Result
+   ==========================================================  ===============================
+   2 misses per thread, 2 contexts, BIST drain, table writes    4.9 million states explored in
+   that enable and disable                                      293 s, liveness pass not done
+   2 misses per thread, 2 contexts, table writes that enable    1.73 million states, 253 s,
+                                                                no error
+   As above, with thread 2 in either context                    over 7.2 million states, not
+                                                                finished in 600 s
+   2 misses per thread, one context                             3.57 million states, 493 s,
+                                                                no error
+   2, 2 and 1 misses, one context (committed)                   604,114 states, 85 s, no error
+   ==========================================================  ===============================
+
+With threads 0 and 1 alone in a context, the R1 deadlock needs three misses
+per thread, and the seeded R1 design passed at two. With one context it
+appears at 2, 2 and 1 misses (section 11.5, case 2).
+
+The walk protocol model leaves out the following. Three and four misses per
+thread are not checked. A second context is left out, and walks that don't
+match a demap are checked in the lookup pipeline model. Disabling a table
+while walks run is left out, and table writes only enable. The BIST drain is
+left out. Its completion is implied by the progress property, because a
+path to an empty state never needs a lookup, demap or table write. A walk
+reads one bucket, and later probes repeat the same request and beats on the
+same id. The walk cache is one entry, and a bucket in it may serve a probe
+from its last beat on, which allows more walk cache hits than the
+specification, where the reading walk must first have given its done events.
+A waiting miss takes its page when it
+starts or joins a walk, which covers every page it could have been recorded
+with.
+
+The lookup pipeline model leaves out the other 126 sets and, for the DTLB,
+two more ways. The sweep visits every set in the same way. It also leaves out
+the second TLB's fill pipeline (the same module), large pages and L2 beats
+(both in the walk protocol model), the response stages after the macro read,
+and the queue depth of four. In the double miss part every lookup misses and
+one walk stands for all slots.
+
+11.5 Counterexamples
+~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample met is listed with the rule that settled it. Case 1
+arose while the pipeline model was written. Cases 2 to 8 were seeded on
+purpose to show that the checks fail, and none of those changes is in the
+committed models.
+
+.. table:: Counterexamples
+
+   ===  ===================================  =============================================  ===============================
+   No.  Change to the model                  Trace and failure                              Rule
+   ===  ===================================  =============================================  ===============================
+   1    Fills held from demap acceptance     A walk of context C0 ends with a hit. A         Section 11.3, rule 9
+        until the sweep ends                 context demap of C1 is accepted while the
+                                             fill is buffered. The sweep waits for the
+                                             fill and the fill waits for the sweep.
+                                             Liveness fails.
+   2    Slot freed only when its linked      Thread 2 starts walks on both slots. Threads    Free the slot at walk end
+        misses retire (the design review's   0 and 1 each join one, behind their own         (design review R1)
+        R1 design)                           unstarted head. Liveness fails.
+   3    Any completed miss may retire        Thread 0 misses pages A then B. B's walk        Retire from the head only
+                                             faults first and retires ahead of A.
+   4    Buckets in flight not blocked at a   A walk requests the bucket, one beat           Section 11.3, rule 6
+        demap                                arrives, a page demap is accepted, the last
+                                             beat arrives and the bucket is cached.
+   5    Cancel compare on the exact page     A walk of page 1 is reading, a page demap of    Section 11.3, rule 8
+                                             page 0 is accepted and swept, the walk ends
+                                             with a large page and fills it.
+   6    No cancel of buffered fills, and     A walk ends with a hit at the edge at which     Section 11.3, rules 7 and 9
+        the sweep waits only for the write   a page demap of its page is accepted. The
+        stage (the design review's R4        sweep runs, then the fill is read and
+        design)                              written.
+   7    Data miss room check without the     Thread 0 has one miss. Instruction and data     Section 11.3, rule 12
+        same-cycle instruction miss          misses of thread 0 arrive together and both
+                                             are recorded, three against a room of two.
+   8    A miss may join a walk that ends at  Thread 0's data miss arrives at the edge at     Section 11.3, rule 2
+        the same edge                        which the walk of its page ends. It is linked
+                                             to a walk that no longer exists and never
+                                             gets a done event.
+   ===  ===================================  =============================================  ===============================
+
+Removing only the cancel of buffered fills (in either model), only the
+sweep's wait for buffered fills, only the cancel of the fill write stage, or
+dropping ready one cycle late produced no counterexample (section 11.3).
+
+11.6 Testbench Cases
+~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample becomes a directed testbench case at full size. The
+stimulus and the expected outcome are given in the following table.
+
+.. table:: Testbench cases from the models
+
+   ===  =================================================================  ===================================================================
+   No.  Stimulus                                                           Expected outcome
+   ===  =================================================================  ===================================================================
+   1    A walk of context C0 ends with a hit. A context demap of C1 is      The C0 fill is written before the sweep, ``ls_demap_ready``
+        accepted in the same cycle, and in a second run one cycle later.    returns after the sweep, and a later C0 lookup of that page hits.
+   2    Thread 2 misses six pages that start all six walks. Each of         Every walk ends and frees its slot, the unstarted misses are
+        threads 0 and 1 then misses a page with no walk (it waits) and      walked, every miss gets exactly one done event, and each thread's
+        one of the six pages (it joins). L2 answers late.                   done events follow its record order.
+   3    Thread 0 misses page A, then page B. The L2 answers B's walk        Thread 0's done events leave for A first and B second.
+        first and A's 20 cycles later.
+   4    A walk requests a bucket. After its first beat a page demap is      The walk cache misses on the next walk of that bucket, which
+        accepted. The remaining beats arrive.                               issues a new L2 request. No lookup after ``ls_demap_ready``
+                                                                            returns hits the removed page.
+   5    Map a 4 MB page that covers pages P0 and P1. Start a walk for       The walk is cancelled, its misses get ``done_fault`` = 0, no fill
+        P1, then accept a page demap of P0 before its last beat.            is written, and a later lookup of P1 misses and walks again.
+   6    Two walks of context C end with hits. A demap of C is accepted at   No lookup accepted after ``ls_demap_ready`` returns hits either
+        each cycle from 4 before to 4 after the first walk end, one run     page. A miss whose fill was cancelled gets ``done_fault`` = 0.
+        per offset.
+   7    Thread 0 has three misses recorded. Instruction and data misses     The instruction lookup answers miss and the data lookup retry.
+        of thread 0 arrive in one cycle.                                    Thread 0 gets exactly four done events.
+   8    A data miss of page P arrives in the cycle in which the walk of P   The miss does not join, a second L2 request for P's bucket is
+        ends.                                                               issued, and the miss gets exactly one done event.
+   9    A demap is accepted in the same cycle as a lookup that would hit    The lookup answers hit with the old translation, or retry. No
+        a translation that the demap removes.                               later lookup hits it.
+   10   A demap is accepted while a matching fill is buffered, and in a     In both runs the misses get ``done_fault`` = 0 or the entry is
+        second run while a matching fill is in its write cycle.             removed by the sweep, and no later lookup hits the page.
+   ===  =================================================================  ===================================================================
+
+Cases 9 and 10 cover the two points at the end of section 11.3. Case 10 checks
+the cancel of buffered fills and the sweep's wait separately.
 
 12. Timing Budget
 -----------------
