@@ -51,7 +51,8 @@
       "+test=ahb",
       "+test=faults",
       "+test=merge",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,7 +10,7 @@ out=${1:?output folder}
 netlist=${2:-}
 mkdir -p "$out"
 
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 if [[ -n $netlist ]]; then
     design=("$netlist" "$cells"/*.v)
 else

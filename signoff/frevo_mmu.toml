@@ -46,3 +46,32 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan, inserted by the flow
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from hclk to clk flops"
+
+[[allow]]
+what   = "constant_output"
+names  = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]", "l2_req_addr[5]"]
+reason = "bucket reads are 64-byte aligned, and the port keeps the L2's full byte address"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "NONSEQ and SEQ start a transfer alike, so only htrans[1] is decoded"

@@ -13,12 +13,23 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [64];
 
+  // Stuck-at-1 cell for the testbench's BIST fault run
+  // +macro_fault_64x256 sticks bit 0 of word 0 at 1 in every copy of this macro.
+  bit faulty;
+
+  initial faulty = $test$plusargs("macro_fault_64x256");
+
+  function automatic logic [$bits(rd_out)-1:0] stuck_bit(input logic [$bits(addr_in)-1:0] address);
+    stuck_bit = '0;
+    stuck_bit[0] = faulty && address == '0;
+  endfunction
+
   // A write leaves the read port unchanged
   always_ff @(posedge clk) begin
     if (ce_in && we_in)
       mem[addr_in] <= wd_in;
     else if (ce_in)
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] | stuck_bit(addr_in);
   end
 
 endmodule

@@ -16,6 +16,17 @@ module fakeregfile_32x46 (
 
   logic [45:0] mem [32];
 
+  // Stuck-at-1 cell for the testbench's BIST fault run
+  // +macro_fault_32x46 sticks bit 0 of word 0 at 1 in every copy of this macro.
+  bit faulty;
+
+  initial faulty = $test$plusargs("macro_fault_32x46");
+
+  function automatic logic [$bits(rdata_out)-1:0] stuck_bit(input logic [$bits(raddr_in)-1:0] address);
+    stuck_bit = '0;
+    stuck_bit[0] = faulty && address == '0;
+  endfunction
+
   // Masked write
   always_ff @(posedge wclk) begin
     if (wen_in)
@@ -25,7 +36,7 @@ module fakeregfile_32x46 (
   // A read of the word written at the same edge returns the old data
   always_ff @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] | stuck_bit(raddr_in);
   end
 
 endmodule

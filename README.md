@@ -1,0 +1,68 @@
+# Frevo-MMU
+
+Frevo-MMU is the memory management unit that each core of a 16-core server processor carries.
+It translates the instruction and data addresses of the core's eight threads through a 2-way
+and a 4-way TLB, walks per-thread hashed page tables over the L2 on a miss with six walk slots,
+and takes its table configuration and BIST control over AHB-Lite. It is one flat ASAP7 block of
+about 50,000 cells and 17 SRAM macros at 800 MHz, level `frevo_mmu`.
+
+![Placed block](doc/images/frevo_mmu_placed.png)
+
+The picture shows the placed block (run `place-1` in runs/, drawn by `flow/layout_image.py`
+through `make place-report`): the DTLB macros on the west, the ITLB in the north centre, the
+walk cache on the south edge, and the miss queue and table configuration stores east of centre.
+
+## Status
+
+The design is **not signed off**. The RTL passes its testbench and coverage, and the flow
+reaches detailed placement on the designed floorplan with positive setup slack at the slow
+corner. Clock tree, routing, GDS and the whole sign-off run are not complete. Every open item
+is listed with its figure in `signoff/pending`.
+
+The following table gives the targets of the specification against the measured results.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Lookup latency | at most 5 cycles | 3 cycles | `signoff --only bench`, test=lookup |
+| Walk interval, L2 line in 24 cycles | at most 5.5 cycles | 4.99 cycles | `signoff --only bench`, test=workload |
+| BIST run over 17 macros | at most 20,000 cycles | 2,569 cycles | `signoff --only bench`, test=bist |
+| Standard cells at synthesis | about 50,000 (ceiling 150,000) | 49,358 | `synth-1` |
+| SLVT share | at most 32% of cells | 17.5% at synthesis, 11.3% placed | `synth-1`, `place-1` |
+| Utilization and aspect | 52%, 1.6:1 | 52.0%, core 212.11 x 132.57 um | `place-1` |
+| Setup slack at SS, placed | not negative | +88 ps (ideal clocks) | `place-1` |
+| Static IR drop | at most 3% per rail | 1.64% VDD, 1.35% VSS (estimate, placed) | `place-1` |
+| Line and branch coverage | at least 90% | passed | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | see `signoff/pending` | `signoff --only mutants` |
+| Sign-off at 800 MHz, three modes | SIGNOFF PASS | not run | none |
+
+## Tools
+
+The project needs the following installed tools: the `signoff` command (the project's
+sign-off; only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with the ASAP7
+platform, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
+`make model` also needs Debian's `rumur` package and gcc.
+
+## Use
+
+The test command is `bash .ci/run`, which runs `make -j2 ci`. It checks the design and
+bench with mutants, synthesizes, floorplans and places the block through global placement,
+holds the placed design to its constraints (`signoff --early`) and floorplan targets, shows
+that the floorplan check fails on a bad input, and runs the four-state reset simulation.
+
+| Target | Result |
+|---|---|
+| `make synth`, `floorplan`, `place` | flow stages under `build/flow/`, a database after each |
+| `make cts`, `route`, `final` | clock tree, routing, fill and GDS |
+| `make model` | the Murphi models of the walk protocol and the lookup pipeline |
+| `make reset-sim` | four-state reset simulation of the RTL in Icarus |
+| `make ci` | the landing checks |
+
+`build/` may be a link to a folder elsewhere. Runs pin their thread count, so that a run
+repeats exactly.
+
+## Documents
+
+The specification is in `doc/spec.rst` (Frevo-MMU Specification), the ports and registers in
+`doc/interface.rst` (Frevo-MMU Interface), what chip integration needs in
+`doc/integration.rst` (Frevo-MMU Integration Notes), and the review of the plan in
+`doc/design_review.rst` (Frevo-MMU Design Review). Run records are in `runs/`.
