@@ -395,11 +395,21 @@ port gives at most one done event per cycle. The order between threads is free.
 5.2 Miss Queue Word
 ~~~~~~~~~~~~~~~~~~~
 
-.. important::
+Entry e of the miss queue store belongs to thread e/4 (integer part) and holds the VA and
+context of one recorded miss. The port, the link and the result of an entry are flags in
+flip-flops, so that a walk can write them in the cycle in which it ends. The 92-bit word is
+split over the two register files as the following table shows.
 
-   **Open item.** The field table of the 92-bit miss queue word, with the split of its
-   bits over the low and high register files, is entered here from the miss queue RTL
-   when it is frozen.
+.. table:: Miss queue word
+
+   ================  =======  ============================================
+   Store             Bits     Field
+   ================  =======  ============================================
+   ``u_store_low``   34:0     VA[47:13]
+   ``u_store_low``   45:35    zero
+   ``u_store_high``  15:0     Context
+   ``u_store_high``  45:16    zero
+   ================  =======  ============================================
 
 6. Walker
 ---------
@@ -1038,7 +1048,7 @@ utilization of cells and macros together. It is derived as follows.
    1 ``fakeregfile_64x64``, 8.36 x 28.0 um          234.1
    Macros                                           7,884.4
    Standard cells, before synthesis (estimate)      6,500
-   Standard cells, measured at synthesis            *(entered at RTL freeze)*
+   Standard cells, measured at synthesis            6,739 (run synth-1)
    Cells and macros                                 14,384.4
    Core at 52%                                      27,662
    ===============================================  ===================
@@ -1046,7 +1056,9 @@ utilization of cells and macros together. It is derived as follows.
 At 1.6:1 this core is 210.4 um wide and 131.5 um tall, which is 3,896 sites of 0.054 um by
 487 rows of 0.27 um (27,663 um2). The outline is fixed at RTL freeze from the measured
 synthesis area, and the core is then sized again from that figure at the same utilization
-and aspect.
+and aspect. With the 6,739 um2 of cells measured after the first synthesis and the scan
+flop swap, the flow sizes the core to 212.11 by 132.57 um (run place-1). The RTL is not
+frozen yet, so this outline still follows each synthesis.
 
 14.2 Macro Groups
 ~~~~~~~~~~~~~~~~~
