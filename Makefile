@@ -7,7 +7,7 @@ BUILD   := build
 CONFIG  := signoff/frevo_mmu.toml
 THREADS ?= 4
 
-.PHONY: all ci check-design check-early check-floorplan reset-sim scan-sim model signoff clean
+.PHONY: all ci check-design check-early check-floorplan reset-sim scan-sim scan-sim-case model signoff clean
 
 all: place
 
@@ -23,7 +23,7 @@ include model/model.mk
 # ---------------------------------------------------------------------------
 
 # The bench and mutants run beside the flow, so run this with make -j2 or more.
-ci: check-design check-early check-floorplan check-floorplan-case reset-sim
+ci: check-design check-early check-floorplan check-floorplan-case reset-sim scan-sim-case
 
 check-design:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/design
@@ -36,6 +36,21 @@ check-floorplan: ci-place
 
 reset-sim:
 	scripts/reset_sim.sh $(BUILD)/reset_sim
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation of the stitched netlist, and of a wrong chain list
+# ---------------------------------------------------------------------------
+
+SCAN_NETLIST = $(BUILD)/scan_sim/placed.v
+
+scan-sim: ci-place
+	mkdir -p $(BUILD)/scan_sim
+	NETLIST_ODB=$(GLOBAL_ODB) NETLIST_OUT=$(SCAN_NETLIST) openroad -exit -no_splash scripts/write_netlist.tcl
+	scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/scan_sim
+
+scan-sim-case: scan-sim
+	! scripts/scan_shift_sim.sh $(SCAN_NETLIST) tests/cases/scan_chains_bad.txt $(BUILD)/scan_sim_bad
+	grep -q "^chain  3: 478 flops, FAILED" $(BUILD)/scan_sim_bad/run.log
 
 clean:
 	rm -rf $(BUILD)/*
