@@ -7,7 +7,7 @@ BUILD   := build
 CONFIG  := signoff/frevo_mmu.toml
 THREADS ?= 4
 
-.PHONY: all ci check-design check-early check-floorplan reset-sim scan-sim scan-sim-case model signoff clean
+.PHONY: all ci check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case model signoff signoff-command signoff-scripts clean
 
 all: place
 
@@ -23,7 +23,7 @@ include model/model.mk
 # ---------------------------------------------------------------------------
 
 # The bench and mutants run beside the flow, so run this with make -j2 or more.
-ci: check-design check-early check-floorplan check-floorplan-case reset-sim scan-sim-case
+ci: check-design check-early check-floorplan check-floorplan-case reset-sim reset-sim-case scan-sim-case
 
 check-design:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/design
@@ -36,6 +36,15 @@ check-floorplan: ci-place
 
 reset-sim:
 	scripts/reset_sim.sh $(BUILD)/reset_sim
+
+# The same simulation on a copy whose BIST done flag has lost its reset
+reset-sim-case:
+	rm -rf $(BUILD)/reset_case
+	mkdir -p $(BUILD)/reset_case
+	cp -r rtl tb scripts $(BUILD)/reset_case/
+	cd $(BUILD)/reset_case && patch -s -p1 < $(CURDIR)/tests/cases/reset_sim_lost_reset.patch
+	cd $(BUILD)/reset_case && ! scripts/reset_sim.sh out
+	grep -q "^RESET SIM FAIL" $(BUILD)/reset_case/out/run.log
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation of the stitched netlist, and of a wrong chain list
@@ -54,3 +63,23 @@ scan-sim-case: scan-sim
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ---------------------------------------------------------------------------
+# Full sign-off from a clean checkout, hours long
+# ---------------------------------------------------------------------------
+
+# Run with make -k, so that the project's own scripts run whatever the verdict.
+FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST = $(BUILD)/final/frevo_mmu.v
+
+signoff: signoff-command signoff-scripts
+
+signoff-command: final
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/frevo_mmu
+
+signoff-scripts: final
+	mkdir -p $(BUILD)/final
+	NETLIST_ODB=$(FINAL_ODB) NETLIST_OUT=$(FINAL_NETLIST) openroad -exit -no_splash scripts/write_netlist.tcl
+	scripts/reset_sim.sh $(BUILD)/final/reset_sim $(FINAL_NETLIST)
+	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/final/scan_sim
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FINAL_ODB) --floorplan $(FLOORPLAN_ODB) --config flow/config.mk

@@ -10,11 +10,11 @@ out=${1:?output folder}
 netlist=${2:-}
 mkdir -p "$out"
 
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 if [[ -n $netlist ]]; then
-    design=("$netlist" "$cells"/*.v)
+    mapfile -t models < <(scripts/sim_cells.sh "$out/cells")
+    design=("$netlist" "${models[@]}")
 else
-    design=(rtl/*.sv "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+    design=(rtl/*.sv "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 fi
 
 iverilog -g2012 -gsupported-assertions -o "$out/xprop.vvp" -s frevo_mmu_xprop_tb \

@@ -11,16 +11,8 @@ chains=${2:?chain list}
 out=${3:?output folder}
 mkdir -p "$out/cells"
 
-# Run-time copies of the kit's RVT models in the L and SL flavours
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-models=()
-for file in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v tb/scan/asap7_seq_models.v; do
-    name=$(basename "$file" .v)
-    for flavour in R L SL; do
-        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$out/cells/${name}_$flavour.v"
-        models+=("$out/cells/${name}_$flavour.v")
-    done
-done
+# Cell models
+mapfile -t models < <(scripts/sim_cells.sh "$out/cells")
 
 # Chain lengths as the flow stitched them
 lengths=()
