@@ -26,7 +26,7 @@ include model/model.mk
 ci: check-design check-early check-floorplan check-floorplan-case reset-sim reset-sim-case scan-sim-case
 
 check-design:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/design
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/design
 
 check-early: ci-place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early

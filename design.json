@@ -52,7 +52,7 @@
       "+test=faults",
       "+test=merge",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=bist_fault +macro_fault_128x64 +macro_fault_64x256 +macro_fault_32x46 +macro_fault_64x64"
     ]
   },
   "spec": "doc/spec.rst",

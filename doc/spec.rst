@@ -909,8 +909,8 @@ stimulus and the expected outcome are given in the following table.
         per offset.
    7    Thread 0 has three misses recorded. Instruction and data misses     The instruction lookup answers miss and the data lookup retry.
         of thread 0 arrive in one cycle.                                    Thread 0 gets exactly four done events.
-   8    A data miss of page P arrives in the cycle in which the walk of P   The miss does not join, a second L2 request for P's bucket is
-        ends.                                                               issued, and the miss gets exactly one done event.
+   8    A data miss of page P arrives in the cycle in which the walk of P   The miss does not join. Its own walk reads P's bucket from the
+        ends.                                                               walk cache or the L2, and the miss gets exactly one done event.
    9    A demap is accepted in the same cycle as a lookup that would hit    The lookup answers hit with the old translation, or retry. No
         a translation that the demap removes.                               later lookup hits it.
    10   A demap is accepted while a matching fill is buffered, and in a     In both runs the misses get ``done_fault`` = 0 or the entry is

@@ -75,3 +75,44 @@ reason = "bucket reads are 64-byte aligned, and the port keeps the L2's full byt
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "NONSEQ and SEQ start a transfer alike, so only htrans[1] is decoded"
+
+# ---------------------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan test takes the core reset straight from the pin, past the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "the core reset is asynchronous and passes a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.request"]
+reason = "handshake request toggle from hclk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.acknowledge"]
+reason = "handshake acknowledge toggle from clk into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.u_sync.sync_stage2"]
+reason = "the synchronized core reset, seen by the AHB slave on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.request_write", "u_ahb.request_addr", "u_ahb.request_wdata"]
+reason = "held request of the handshake, stable from launch until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.response_error", "u_ahb.response_rdata"]
+reason = "held response of the handshake, stable until the next request"
