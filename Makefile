@@ -7,7 +7,7 @@ BUILD   := build
 CONFIG  := signoff/frevo_mmu.toml
 THREADS ?= 4
 
-.PHONY: all ci check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case model signoff signoff-command signoff-scripts clean
+.PHONY: all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case model signoff signoff-command signoff-scripts clean
 
 all: place
 
@@ -22,8 +22,11 @@ include model/model.mk
 # Checks run on every landing
 # ---------------------------------------------------------------------------
 
-# The bench and mutants run beside the flow, so run this with make -j2 or more.
-ci: check-design check-early check-floorplan check-floorplan-case reset-sim reset-sim-case scan-sim-case
+ci: check-design ci-flow
+
+# The flow's own Makefile is not safe to run in parallel, so .ci/run starts
+# check-design in the background and runs this target alone.
+ci-flow: check-early check-floorplan check-floorplan-case reset-sim reset-sim-case scan-sim-case
 
 check-design:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/design

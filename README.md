@@ -31,8 +31,10 @@ The following table gives the targets of the specification against the measured 
 | Utilization and aspect | 52%, 1.6:1 | 52.0%, core 212.11 x 132.57 um | `place-1` |
 | Setup slack at SS, placed | not negative | +88 ps (ideal clocks) | `place-1` |
 | Static IR drop | at most 3% per rail | 1.64% VDD, 1.35% VSS (estimate, placed) | `place-1` |
-| Line and branch coverage | at least 90% | passed | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | see `signoff/pending` | `signoff --only mutants` |
+| Line and branch coverage | at least 90% | 98.9% of lines, 98.2% of branches | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants` |
+| Four-state reset simulation | no unknown control output | none in 201 cycles | `make reset-sim` |
+| Scan shift through 16 chains | every chain, balanced within 10 flops | 16 chains of 478 to 479 flops pass | `make scan-sim`, placed netlist |
 | Sign-off at 800 MHz, three modes | SIGNOFF PASS | not run | none |
 
 ## Tools
