@@ -1057,8 +1057,23 @@ At 1.6:1 this core is 210.4 um wide and 131.5 um tall, which is 3,896 sites of 0
 487 rows of 0.27 um (27,663 um2). The outline is fixed at RTL freeze from the measured
 synthesis area, and the core is then sized again from that figure at the same utilization
 and aspect. With the 6,739 um2 of cells measured after the first synthesis and the scan
-flop swap, the flow sizes the core to 212.11 by 132.57 um (run place-1). The RTL is not
-frozen yet, so this outline still follows each synthesis.
+flop swap, the flow sizes the core to 212.11 by 132.57 um (run place-1).
+
+The RTL was frozen at commit 6cd403f, and the outline of the frozen netlist is given in the
+following table. Later commits changed only the macro simulation models and the
+testbench. From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
+.. table:: Outline at RTL freeze
+
+   ======  ==========  ===========  ===========
+   Area    Width (um)  Height (um)  Area (um2)
+   ======  ==========  ===========  ===========
+   Core    212.112     132.570      28,119.7
+   Die     216.432     136.890      29,627.4
+   ======  ==========  ===========  ===========
+
+The die adds a margin of 2.16 um (eight rows) on every side of the core.
 
 14.2 Macro Groups
 ~~~~~~~~~~~~~~~~~

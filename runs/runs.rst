@@ -2,17 +2,21 @@ Frevo-MMU Runs
 ==============
 
 Each run of the flow that decided something has a record in this folder. The table gives
-the stage reached and the main figures, at SS for setup and before the clock tree for hold.
+the stage reached and the main figures. WNS is the worst setup slack at SS, and hold the
+worst hold slack over the corners repaired.
 
 .. table:: Runs
 
-   =============  ============  =========  ========  =========  =========  ====  =========  ==================
-   Run            Stage         WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells      Record
-   =============  ============  =========  ========  =========  =========  ====  =========  ==================
-   script-trials  floorplan     n/a        n/a       n/a        n/a        n/a   n/a        script-trials.rst
-   synth-1        synthesis     n/a        n/a       n/a        n/a        n/a   49,358     synth-1.rst
-   place-1        placement     +88        0         -10.4      n/a        n/a   49,358     place-1.rst
-   =============  ============  =========  ========  =========  =========  ====  =========  ==================
+   =============  ===============  ========  ========  =========  ========  =====  =======  ==================
+   Run            Stage            WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Cells    Record
+   =============  ===============  ========  ========  =========  ========  =====  =======  ==================
+   script-trials  floorplan        n/a       n/a       n/a        n/a       n/a    n/a      script-trials.rst
+   synth-1        synthesis        n/a       n/a       n/a        n/a       n/a    49,358   synth-1.rst
+   place-1        placement        +88       0         -10.4      n/a       n/a    49,358   place-1.rst
+   cts-1          global route     +1.8      0         +9.7       0         n/a    52,033   cts-1.rst
+   route-1        detailed route   n/a       n/a       n/a        0         8      52,033   route-1.rst
+   =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
-WNS is the worst setup slack with ideal clocks and placement parasitics. Hold is repaired
-only after the clock tree. Core area is 28,119 um2 (212.11 x 132.57 um) in place-1.
+Placed figures use ideal clocks and placement parasitics, and cts-1 global route
+parasitics. Hold is repaired only after the clock tree. The core is 212.11 by 132.57 um in
+every run from place-1 on. Cells count standard cells without taps and fill.
