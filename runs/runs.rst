@@ -19,4 +19,5 @@ worst hold slack over the corners repaired.
 
 Placed figures use ideal clocks and placement parasitics, and cts-1 global route
 parasitics. Hold is repaired only after the clock tree. The core is 212.11 by 132.57 um in
-every run from place-1 on. Cells count standard cells without taps and fill.
+every run from place-1 on. Cells are the synthesized standard cells up to place-1, and the
+instances that the detailed placer reports after that, taps and repair buffers included.
