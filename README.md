@@ -14,10 +14,14 @@ walk cache on the south edge, and the miss queue and table configuration stores 
 
 ## Status
 
-The design is **not signed off**. The RTL passes its testbench and coverage, and the flow
-reaches detailed placement on the designed floorplan with positive setup slack at the slow
-corner. Clock tree, routing, GDS and the whole sign-off run are not complete. Every open item
-is listed with its figure in `signoff/pending`.
+The design is **not signed off**, and the whole sign-off run has not been made yet. The RTL
+is frozen at commit 6cd403f, with a core of 212.112 by 132.570 um in a die of 216.432 by
+136.890 um. The RTL passes its twelve testbench runs, coverage and the mutant bars, and the
+flow reaches detailed placement on the designed floorplan with positive setup slack at the
+slow corner. The clock tree and global route meet setup and hold at both corners (run
+`cts-1`). The first detailed route stopped on eight spacing markers where TLB macros abut
+(run `route-1`), and the macro placement was changed for it. GDS and the sign-off run are
+the next work. Open items stand in `signoff/pending`.
 
 The following table gives the targets of the specification against the measured results.
 
@@ -30,12 +34,17 @@ The following table gives the targets of the specification against the measured 
 | SLVT share | at most 32% of cells | 17.5% at synthesis, 11.3% placed | `synth-1`, `place-1` |
 | Utilization and aspect | 52%, 1.6:1 | 52.0%, core 212.11 x 132.57 um | `place-1` |
 | Setup slack at SS, placed | not negative | +88 ps (ideal clocks) | `place-1` |
+| Setup and hold, global route, WC and BC | not negative | +1.8 ps setup, +9.7 ps hold | `cts-1` |
+| Global route overflow | none | 0 | `cts-1` |
 | Static IR drop | at most 3% per rail | 1.64% VDD, 1.35% VSS (estimate, placed) | `place-1` |
 | Line and branch coverage | at least 90% | 98.9% of lines, 98.2% of branches | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants` |
 | Four-state reset simulation | no unknown control output | none in 201 cycles | `make reset-sim` |
 | Scan shift through 16 chains | every chain, balanced within 10 flops | 16 chains of 478 to 479 flops pass | `make scan-sim`, placed netlist |
 | Sign-off at 800 MHz, three modes | SIGNOFF PASS | not run | none |
+
+The bench, coverage and mutant figures come from the landing checks at commit 325498f, and
+the flow figures from the runs named, whose records are in `runs/`.
 
 ## Tools
 
@@ -46,17 +55,21 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Pytho
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make -j2 ci`. It checks the design and
-bench with mutants, synthesizes, floorplans and places the block through global placement,
-holds the placed design to its constraints (`signoff --early`) and floorplan targets, shows
-that the floorplan check fails on a bad input, and runs the four-state reset simulation.
+The test command is `bash .ci/run`, which took 17 minutes on this machine. It runs the
+design, bench, coverage and mutant checks in the background while it synthesizes,
+floorplans and places the block through global placement. It then holds the placed design
+to its constraints (`signoff --early`) and floorplan targets, runs the four-state reset
+simulation and the scan shift simulation, and shows that each of the three own checks
+fails on a bad input.
 
 | Target | Result |
 |---|---|
 | `make synth`, `floorplan`, `place` | flow stages under `build/flow/`, a database after each |
 | `make cts`, `route`, `final` | clock tree, routing, fill and GDS |
 | `make model` | the Murphi models of the walk protocol and the lookup pipeline |
-| `make reset-sim` | four-state reset simulation of the RTL in Icarus |
+| `make reset-sim`, `reset-sim-case` | four-state reset simulation of the RTL in Icarus, and of a copy with a lost reset |
+| `make scan-sim`, `scan-sim-case` | scan shift simulation of the stitched netlist, and of a wrong chain list |
+| `make signoff` (with `-k`) | the flow to GDS, the sign-off command and the own scripts on the final netlist |
 | `make ci` | the landing checks |
 
 `build/` may be a link to a folder elsewhere. Runs pin their thread count, so that a run
