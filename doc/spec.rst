@@ -1151,18 +1151,21 @@ The grid has the following layers. The pitch is that of each rail.
    Layer     Direction   Width      Pitch     Use
    ========  ==========  =========  ========  ===========================================
    M1, M2    Rows        0.018 um   Rows      Standard-cell rails
-   M5        Vertical    0.12 um    2.16 um   Straps over cells and macros, joined to
+   M5        Vertical    0.12 um    2.688 um  Straps over cells and macros, joined to
                                               the M2 rails and the macros' M4 pins
    M6, M7    None        None       None      Via stacks only
-   M8        Horizontal  1.6 um     9 um      Straps over the whole block
-   M9        Vertical    1.6 um     9 um      Straps, which are the block's supply pins
+   M8        Horizontal  1.2 um     4.32 um   Straps over the whole block
+   M9        Vertical    1.6 um     21.6 um   Straps, which are the block's supply pins
    ========  ==========  =========  ========  ===========================================
 
 The M5 straps run over the macros without a break, so every M5 segment over a macro is fed
-from M8 at both ends, and the M8 straps of each rail are at most 9 um apart over every
-macro. The miss queue register files, 6.08 um wide, are placed on the M5 strap grid so that
+from M8 at both ends. The M8 straps of each rail are 4.32 um apart, and the M5 straps 2.688
+um, which is denser than the 9 um that the estimate of section 15.3 asks for. On the placed
+block, a grid of M5 at 5.376 um and M8 at 8.64 um dropped 5.84% at the register files, and
+this grid 1.64% (run place-1, an estimate at default activity). The miss queue register files, 6.08 um wide, are placed on the M5 strap grid so that
 three straps of each rail cross them. Every crossing of an M5 strap with an M8 strap of its
-rail carries a via stack with at least eight cuts on each level. The M6 and M7 pieces of the
+rail carries a via stack of one column of cuts, so that it stays between two reserved M7
+tracks. The M6 and M7 pieces of the
 via stacks lie only on M7 tracks that are not reserved. M6 and M7 carry no straps, so their
 tracks stay free for the long buses.
 
@@ -1283,6 +1286,9 @@ Interface, apart from the RTL, and checks every port against a reference model. 
                            which its walk ends, and six walks holding misses that wait behind
                            their threads' unstarted misses.
    ``test=random``         Constrained random traffic on every port against the reference model.
+   ``test=bist_fault``     One stuck cell in every macro model, turned on by plusargs. Two BIST
+                           runs, from BIST_CTRL and from ``bist_start``, must both report all
+                           17 macros in BIST_FAIL.
    ======================  ====================================================================
 
 Sign-off reads the printed figures as ``bench_walk_interval_cycles``,
