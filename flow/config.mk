@@ -58,6 +58,7 @@ export POST_PDN_TCL       = $(FLOW_DIR)/supply_check.tcl
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+export SKIP_REPORT_METRICS = 1
 export SUPPLY_LAYERS      = M8 M9
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
@@ -78,7 +79,20 @@ export SCAN_CHAINS        = 16
 # flow.mk gives CORNERS = WC BC from the clock tree on.
 export WC_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export PRE_CTS_TCL        = $(FLOW_DIR)/cts_prepare.tcl
+# The walk cache and miss queue macros stand where the tree's branch points
+# fall. Moving a branch point off a macro drags its whole subtree with it (60 um
+# from its sinks, 80 ps of skew at BC), so buffers are placed over macros and
+# detailed placement moves each one to the nearest row instead.
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
+                            -buf_list BUFx12_ASAP7_75t_L -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(FLOW_DIR)/post_cts.tcl
 export MODE_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = M4

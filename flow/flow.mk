@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan and placement stages
+# flow.mk  Flow stages from synthesis to GDS and views
 # ---------------------------------------------------------------------------
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -8,8 +8,8 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/frevo_mmu/base
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/frevo_mmu/base
 FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/frevo_mmu/base
 
-# Four threads on every stage, so that a run repeats exactly
-FLOW_THREADS   = 4
+# Eight threads on every stage, beside other work on the machine
+FLOW_THREADS   = 8
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, unless it is barred.
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
@@ -19,6 +19,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# Both corners from the clock tree on, so that hold is repaired at the fast one
+ORFS_CORNERS = $(ORFS) CORNERS="WC BC"
+
+# The final report saves pictures through the GUI, which needs a display
+# platform even in batch mode.
+export QT_QPA_PLATFORM = offscreen
+
 # CI's checks read the globally placed, stitched database.
 SYNTH_ODB      = $(FLOW_RESULTS)/1_synth.odb
 FLOORPLAN_ODB  = $(FLOW_RESULTS)/2_floorplan.odb
@@ -27,7 +34,7 @@ DETAILED_ODB   = $(FLOW_RESULTS)/3_place.odb
 PLACED_ODB     = $(GLOBAL_ODB)
 OPENROAD_PYTHON = openroad -exit -no_splash -threads $(FLOW_THREADS) -python
 
-.PHONY: synth floorplan place cts ci-place place-report check-floorplan-case
+.PHONY: synth floorplan place cts route final views ci-place place-report route-report check-floorplan-case
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -42,9 +49,25 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
-# Both corners from the clock tree on, so that hold is repaired at the fast one
+# The shift mode hold repair overwrites the tree stage's result, from which
+# global routing starts.
+SHIFT_HOLD_ODB = $(FLOW_RESULTS)/4_2_shift_hold.odb
+
 cts: place
-	$(ORFS) CORNERS="WC BC" cts
+	$(ORFS_CORNERS) cts
+	$(MAKE) --no-print-directory -f flow/flow.mk $(SHIFT_HOLD_ODB)
+
+$(SHIFT_HOLD_ODB): $(FLOW_RESULTS)/4_1_cts.odb
+	SHIFT_SDC=$(CURDIR)/constraints/frevo_mmu_shift.sdc \
+	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	cp $@ $(FLOW_RESULTS)/4_cts.odb
+
+route: cts
+	$(ORFS_CORNERS) route
+
+# Fill, final report with extracted parasitics, and the merged GDS
+final: route
+	$(ORFS_CORNERS) finish
 
 # ---------------------------------------------------------------------------
 # Landing checks, through global placement
@@ -65,6 +88,36 @@ ci-place: floorplan
 place-report: place
 	FLOW_ODB=$(DETAILED_ODB) FLOW_IMAGE=$(FLOW_WORK)/frevo_mmu_placed.png \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# ---------------------------------------------------------------------------
+# Routed timing at both corners and layout picture
+# ---------------------------------------------------------------------------
+
+route-report: final
+	FLOW_STAGE=6_final FLOW_IMAGE=$(FLOW_WORK)/frevo_mmu_routed.png \
+	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+VIEWS = $(CURDIR)/build/views
+
+# The timing models are written one corner a session, from the final SDC
+# without set_driving_cell. The platform has one extraction rule set, so the
+# SPEF of both corners is the same extraction.
+views: final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/frevo_mmu.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/frevo_mmu.v
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/frevo_mmu.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/frevo_mmu_WC.spef
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/frevo_mmu_BC.spef
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS)/frevo_mmu_model.sdc
+	for corner in WC BC; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ORFS_CORNERS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Floorplan check on a known bad input

@@ -1,10 +1,11 @@
 # ---------------------------------------------------------------------------
-# layout_image.py  Picture of a placed block with KLayout
+# layout_image.py  Picture of a placed or routed block
 # ---------------------------------------------------------------------------
-"""layout_image.py SHAPES PICTURE (run with the Python that has klayout)
+"""layout_image.py SHAPES PICTURE [GDS] (run with the Python that has klayout)
 
 SHAPES has one rectangle a line, 'kind x0 y0 x1 y1' in database units, as
-report_place.tcl writes it."""
+report_place.tcl and report_route.tcl write it. With GDS, the routing of the
+top cell on M2 to M7 is drawn over it."""
 
 import sys
 
@@ -20,9 +21,17 @@ COLOURS = {
     "blockage": 0xe0a030,
     "strap":    0xd8d8d8,
     "pin":      0xc02020,
+    "wire_low": 0xb8c4d8,
+    "wire_mid": 0x5a8fc8,
+    "wire_top": 0xe09a3a,
 }
 
+# GDS layer of each routing layer, and its group in the picture
+ROUTING = {20: "wire_low", 30: "wire_low", 40: "wire_low",
+           50: "wire_mid", 60: "wire_mid", 70: "wire_top"}
+
 shapes_file, picture = sys.argv[1], sys.argv[2]
+gds_file = sys.argv[3] if len(sys.argv) > 3 else None
 
 layout = kdb.Layout()
 layout.dbu = 0.001
@@ -33,12 +42,29 @@ with open(shapes_file) as shapes:
         kind, *box = line.split()
         top.shapes(layers[kind]).insert(kdb.Box(*map(int, box)))
 
+# Rails and straps are left out: M2 rails run across the whole die, and M5
+# straps are 0.12 um wide, five times a signal wire.
+if gds_file:
+    routed = kdb.Layout()
+    routed.read(gds_file)
+    routed_top = routed.top_cell()
+    for number, kind in ROUTING.items():
+        index = routed.find_layer(number, 0)
+        if index is None:
+            continue
+        for shape in routed_top.shapes(index).each():
+            box = shape.dbbox()
+            if min(box.width(), box.height()) > 0.1 or max(box.width(), box.height()) > 100.0:
+                continue
+            top.shapes(layers[kind]).insert(box.to_itype(layout.dbu))
+
 view = klay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
-for kind in ("strap", "cell", "flop", "gate", "blockage", "macro", "pin", "die"):
+for kind in ("strap", "cell", "flop", "gate", "blockage", "macro",
+             "wire_low", "wire_mid", "wire_top", "pin", "die"):
     props = klay.LayerPropertiesNode()
     props.source = f"{list(COLOURS).index(kind) + 1}/0@1"
     props.fill_color = props.frame_color = COLOURS[kind]

@@ -11,6 +11,12 @@ set rule    15.0
 set setback [expr {$rule + 0.048}]
 set channel 20.0
 
+# Macros in one column stand two M4 tracks apart. The lowest pin of a
+# fakeram7_128x64 (rd_out[0]) lies 48 nm above its bottom edge, and wide metal
+# such as the obstruction of an abutting macro wants 72 nm on M4, so the
+# router could not reach that pin of an upper macro without a spacing marker.
+set stack_gap 0.096
+
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
@@ -56,7 +62,7 @@ set y [expr {$core_y0 + ($core_y1 - $core_y0 - [llength $tags] * $tlb_height) / 
 foreach tag $tags way $data {
     set tag_box  [place_at $tag [expr {$core_x0 + $setback}] $y MY]
     set data_box [place_at $way [expr {[lindex $tag_box 2] + $channel}] [lindex $tag_box 1] R0]
-    set y [lindex $tag_box 3]
+    set y [expr {[lindex $tag_box 3] + $stack_gap}]
 }
 set dtlb_east [lindex $data_box 2]
 
@@ -81,11 +87,11 @@ set cache_north  [lindex $high_box 3]
 # between the walk cache and the ITLB, so the ITLB is centred over the cache.
 set tags [find_macros fakeram7_128x64 u_itlb.*u_tag*]
 set data [find_macros fakeram7_128x64 u_itlb.*u_data*]
-set y [expr {$core_y1 - $setback - [llength $tags] * $tlb_height}]
+set y [expr {$core_y1 - $setback - [llength $tags] * ($tlb_height + $stack_gap) + $stack_gap}]
 foreach tag $tags way $data {
     set tag_box  [place_at $tag [expr {$cache_centre - $tlb_width - $channel / 2}] $y MY]
     set data_box [place_at $way [expr {[lindex $tag_box 2] + $channel}] [lindex $tag_box 1] R0]
-    set y [lindex $tag_box 3]
+    set y [expr {[lindex $tag_box 3] + $stack_gap}]
 }
 set itlb_east [lindex $data_box 2]
 
@@ -99,7 +105,7 @@ set itlb_east [lindex $data_box 2]
 set y $cache_north
 foreach store [find_macros fakeregfile_32x46 u_missq.*] {
     set queue_box [place_at $store [expr {$itlb_east + $setback}] $y R0]
-    set y [lindex $queue_box 3]
+    set y [expr {[lindex $queue_box 3] + $stack_gap}]
 }
 set config [find_macros fakeregfile_64x64 u_table_cfg.*]
 place_at $config [expr {[lindex $queue_box 2] + 0.048}] $cache_north MY

@@ -153,18 +153,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Stitching
 # ---------------------------------------------------------------------------
 
+# buffer_ports skips a scan input, since nothing loads it before stitching.
+# The chain's first SI then hangs on the port, where hold repair cannot insert
+# delay, so the port gets its own buffer here.
 proc scan_in_net {name} {
-    set net [[[ord::get_db_block] findBTerm $name] getNet]
-    foreach iterm [$net getITerms] {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set port_net [$bterm getNet]
+    foreach iterm [$port_net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
             set net [[$inst findITerm Y] getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create [ord::get_db_block] "${name}_buffered"]
+                set net [odb::dbNet_create $block "${name}_buffered"]
                 [$inst findITerm Y] connect $net
             }
+            return $net
         }
     }
+    set index [string map {\[ _ \] ""} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${index}_buffer"]
+    [$buffer findITerm A] connect $port_net
+    set net [odb::dbNet_create $block "${name}_buffered"]
+    [$buffer findITerm Y] connect $net
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     return $net
 }
 

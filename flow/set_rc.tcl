@@ -4,6 +4,10 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The platform estimates clock wires at 51 ohm/um. The tree's trunks are
+# routed on M4 and M5 (MIN_CLK_ROUTING_LAYER), so clock nets take M5's values.
+set_wire_rc -clock -layer M5
+
 # The platform gives the supply layers no resistance, which stops power grid
 # analysis (PSM-0021). The resistances are the extraction rules' values. No
 # signal runs on M8 or M9, so their capacitance is a token.

@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------------
+# report_route.tcl  Routed timing at both corners and layout picture
+# ---------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(FLOW_STAGE).odb $::env(FLOW_STAGE).sdc
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# The platform has one extraction rule set, so each corner reads the same
+# SPEF. Reading it once leaves the fast corner without wire parasitics.
+set spef $::env(RESULTS_DIR)/$::env(FLOW_STAGE).spef
+if {![file exists $spef]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(REPORTS_DIR)/$::env(FLOW_STAGE).spef
+    write_spef $spef
+}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+
+set report $::env(REPORTS_DIR)/$::env(FLOW_STAGE)_timing.txt
+report_design_area                                    >  $report
+report_tns                                            >> $report
+report_wns                                            >> $report
+report_worst_slack -max                               >> $report
+report_worst_slack -min                               >> $report
+foreach corner $::env(CORNERS) {
+    puts "==== corner $corner"
+    report_clock_skew -scenes $corner                 >> $report
+    report_clock_latency -clock clk -scenes $corner   >> $report
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format end >> $report
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $report
+    report_checks -path_delay max -scenes $corner -format full_clock_expanded \
+        -fields {fanout capacitance slew}              >> $report
+    report_checks -path_delay min -scenes $corner -format full_clock_expanded \
+        -fields {fanout capacitance slew}              >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+
+# Rectangles for layout_image.py: die frame, macros and cells. The picture
+# takes the routing from the GDS.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set shapes_file $::env(REPORTS_DIR)/$::env(FLOW_STAGE)_shapes.txt
+set shapes [open $shapes_file w]
+
+set die [$block getDieArea]
+set edge [expr {$dbu / 2}]
+lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
+puts $shapes "die $x0 $y0 $x1 [expr {$y0 + $edge}]"
+puts $shapes "die $x0 [expr {$y1 - $edge}] $x1 $y1"
+puts $shapes "die $x0 $y0 [expr {$x0 + $edge}] $y1"
+puts $shapes "die [expr {$x1 - $edge}] $y0 $x1 $y1"
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind macro
+    } elseif {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    } else {
+        set kind cell
+    }
+    set box [$inst getBBox]
+    puts $shapes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+close $shapes
+exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/layout_image.py $shapes_file $::env(FLOW_IMAGE) \
+    $::env(RESULTS_DIR)/$::env(FLOW_STAGE).gds
