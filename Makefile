@@ -60,9 +60,13 @@ scan-sim: ci-place
 	NETLIST_ODB=$(GLOBAL_ODB) NETLIST_OUT=$(SCAN_NETLIST) openroad -exit -no_splash scripts/write_netlist.tcl
 	scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/scan_sim
 
+# The chain list of the same netlist with chain 3 one flop short must fail
 scan-sim-case: scan-sim
-	! scripts/scan_shift_sim.sh $(SCAN_NETLIST) tests/cases/scan_chains_bad.txt $(BUILD)/scan_sim_bad
-	grep -q "^chain  3: 478 flops, FAILED" $(BUILD)/scan_sim_bad/run.log
+	mkdir -p $(BUILD)/scan_sim_bad
+	awk -f tests/cases/scan_chain_short.awk $(FLOW_RESULTS)/scan_chains.txt > $(BUILD)/scan_sim_bad/chains.txt
+	! scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(BUILD)/scan_sim_bad/chains.txt $(BUILD)/scan_sim_bad
+	grep -q "^SCAN SIM FAIL: 1 of 16 chains" $(BUILD)/scan_sim_bad/run.log
+	grep -q "^chain  3: .* FAILED" $(BUILD)/scan_sim_bad/run.log
 
 clean:
 	rm -rf $(BUILD)/*
