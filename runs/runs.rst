@@ -15,9 +15,10 @@ worst hold slack over the corners repaired.
    place-1        placement        +88       0         -10.4      n/a       n/a    49,358   place-1.rst
    cts-1          global route     +1.8      0         +9.7       0         n/a    52,033   cts-1.rst
    route-1        detailed route   n/a       n/a       n/a        0         8      52,033   route-1.rst
+   route-2        GDS, sign-off    -37.1     -500      +1.1       0         0      52,127   route-2.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
-Placed figures use ideal clocks and placement parasitics, and cts-1 global route
-parasitics. Hold is repaired only after the clock tree. The core is 212.11 by 132.57 um in
+Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
+and route-2 the sign-off command's extraction and corners. Hold is repaired only after the clock tree. The core is 212.11 by 132.57 um in
 every run from place-1 on. Cells are the synthesized standard cells up to place-1, and the
 instances that the detailed placer reports after that, taps and repair buffers included.

@@ -6,22 +6,23 @@ and a 4-way TLB, walks per-thread hashed page tables over the L2 on a miss with 
 and takes its table configuration and BIST control over AHB-Lite. It is one flat ASAP7 block of
 about 50,000 cells and 17 SRAM macros at 800 MHz, level `frevo_mmu`.
 
-![Placed block](doc/images/frevo_mmu_placed.png)
+![Routed block](doc/images/frevo_mmu_routed.png)
 
-The picture shows the placed block (run `place-1` in runs/, drawn by `flow/layout_image.py`
-through `make place-report`): the DTLB macros on the west, the ITLB in the north centre, the
-walk cache on the south edge, and the miss queue and table configuration stores east of centre.
+The picture shows the routed block (run `route-2` in runs/, drawn by `flow/layout_image.py`
+from the routed database): the DTLB macros on the west, the ITLB in the north centre, the
+walk cache on the south edge, and the miss queue and table configuration stores east of
+centre. Light blue is wiring on M2 to M4, blue on M5 and M6, and orange on M7.
 
 ## Status
 
-The design is **not signed off**, and the whole sign-off run has not been made yet. The RTL
-is frozen at commit 6cd403f, with a core of 212.112 by 132.570 um in a die of 216.432 by
-136.890 um. The RTL passes its twelve testbench runs, coverage and the mutant bars, and the
-flow reaches detailed placement on the designed floorplan with positive setup slack at the
-slow corner. The clock tree and global route meet setup and hold at both corners (run
-`cts-1`). The first detailed route stopped on eight spacing markers where TLB macros abut
-(run `route-1`), and the macro placement was changed for it. GDS and the sign-off run are
-the next work. Open items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 6cd403f, with a core of
+212.112 by 132.570 um in a die of 216.432 by 136.890 um. The RTL passes its twelve
+testbench runs, coverage and the mutant bars. The flow reaches a routed database with no
+router violation and a merged GDS (run `route-2`). On it the sign-off command passes
+placement, routing, grid, power, IR drop, clocks and constraints, and fails setup at SS by
+37 ps on 38 endpoints and the slew limit on the macro clock gates. DRC, LVS, gate
+simulation, equivalence and crossings have not been run yet. Every open item stands in
+`signoff/pending` with its figure.
 
 The following table gives the targets of the specification against the measured results.
 
@@ -36,15 +37,24 @@ The following table gives the targets of the specification against the measured 
 | Setup slack at SS, placed | not negative | +88 ps (ideal clocks) | `place-1` |
 | Setup and hold, global route, WC and BC | not negative | +1.8 ps setup, +9.7 ps hold | `cts-1` |
 | Global route overflow | none | 0 | `cts-1` |
-| Static IR drop | at most 3% per rail | 1.64% VDD, 1.35% VSS (estimate, placed) | `place-1` |
+| Router violations | none | 0 | `route-2` |
+| Setup slack, sign-off, SS, func and mbist | not negative | -37.1 ps, 38 endpoints (open) | `route-2` |
+| Hold slack, sign-off, every mode and corner | not negative | +1.1 ps (FF) | `route-2` |
+| Slew at SS | at most 320 ps | 91 pins over, worst 387 ps (open) | `route-2` |
+| Clock skew and latency | reported | 75 ps skew, 306 ps latency, 51 ps clock slew at TT | `route-2` |
+| Power on the workload | reported | 81.1 mW, 63.4 mW in the macros | `route-2` |
+| Static IR drop | at most 3% per rail | 0.64% (4.5 mV) | `route-2` |
 | Line and branch coverage | at least 90% | 98.9% of lines, 98.2% of branches | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants` |
 | Four-state reset simulation | no unknown control output | none in 201 cycles | `make reset-sim` |
 | Scan shift through 16 chains | every chain, balanced within 10 flops | 16 chains of 478 to 479 flops pass | `make scan-sim`, placed netlist |
-| Sign-off at 800 MHz, three modes | SIGNOFF PASS | not run | none |
+| Sign-off at 800 MHz, three modes | SIGNOFF PASS | timing and layout only: FAIL (slack, electrical) | `route-2` |
 
 The bench, coverage and mutant figures come from the landing checks at commit 325498f, and
-the flow figures from the runs named, whose records are in `runs/`.
+the flow figures from the runs named, whose records are in `runs/`. The `route-2` figures
+come from `signoff run signoff/frevo_mmu.toml --only timing,layout` on the database built by
+the flow at commit f506521. The timing of the macros rests on their typical-only views, so
+those figures are estimates.
 
 ## Tools
 
