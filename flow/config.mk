@@ -21,7 +21,8 @@ export SYNTH_HDL_FRONTEND = slang
 MACROS                  = fakeram7_128x64 fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64
 export ADDITIONAL_LEFS  = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS  = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-export GDS_ALLOW_EMPTY  = fakeram.* fakeregfile.*
+# The macros have no layout. The GDS merge reads this as one regular expression.
+export GDS_ALLOW_EMPTY  = fakeram7_.*|fakeregfile_.*
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -70,6 +71,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
 export PRE_RESIZE_TCL     = $(FLOW_DIR)/resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY      = 0.60
+# Slews stay 20% under Liberty's limits in repair, since extraction after
+# detailed routing put 5 to 9 pins over 320 ps at TT and FF.
+export SLEW_MARGIN        = 20
 export SCAN_CHAINS        = 16
 
 # ---------------------------------------------------------------------------

@@ -62,8 +62,10 @@ $(SHIFT_HOLD_ODB): $(FLOW_RESULTS)/4_1_cts.odb
 	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	cp $@ $(FLOW_RESULTS)/4_cts.odb
 
+# Repair at global routing keeps 40 ps of setup slack, since the worst path
+# lost 37 ps from global route estimates to extracted parasitics.
 route: cts
-	$(ORFS_CORNERS) route
+	$(ORFS_CORNERS) SETUP_SLACK_MARGIN=40 route
 
 # Fill, final report with extracted parasitics, and the merged GDS
 final: route

@@ -42,8 +42,9 @@ with open(shapes_file) as shapes:
         kind, *box = line.split()
         top.shapes(layers[kind]).insert(kdb.Box(*map(int, box)))
 
-# Rails and straps are left out: M2 rails run across the whole die, and M5
-# straps are 0.12 um wide, five times a signal wire.
+# The supply grid is left out: M2 rails are the only M2 shapes longer than
+# 20 um, and M5 straps (0.12 um) and the M6 pads of the via stacks (0.054 um)
+# are wider than any signal wire.
 if gds_file:
     routed = kdb.Layout()
     routed.read(gds_file)
@@ -54,7 +55,8 @@ if gds_file:
             continue
         for shape in routed_top.shapes(index).each():
             box = shape.dbbox()
-            if min(box.width(), box.height()) > 0.1 or max(box.width(), box.height()) > 100.0:
+            width, length = sorted((box.width(), box.height()))
+            if width > 0.05 or (number == 20 and length > 20.0):
                 continue
             top.shapes(layers[kind]).insert(box.to_itype(layout.dbu))
 

@@ -153,6 +153,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Stitching
 # ---------------------------------------------------------------------------
 
+# Port buffer of a scan port, placed at its pin for detailed placement to legalize
+proc port_buffer {bterm} {
+    set block [ord::get_db_block]
+    set index [string map {\[ _ \] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${index}_buffer"]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # buffer_ports skips a scan input, since nothing loads it before stitching.
 # The chain's first SI then hangs on the port, where hold repair cannot insert
 # delay, so the port gets its own buffer here.
@@ -171,22 +185,16 @@ proc scan_in_net {name} {
             return $net
         }
     }
-    set index [string map {\[ _ \] ""} $name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${index}_buffer"]
+    set buffer [port_buffer $bterm]
     [$buffer findITerm A] connect $port_net
     set net [odb::dbNet_create $block "${name}_buffered"]
     [$buffer findITerm Y] connect $net
-    set pin [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     return $net
 }
 
-# Drive a scan output from a chain's last flop, through the port buffer if there
-# is one, and remove the tie cell that held it low.
+# Drive a scan output from a chain's last flop, through the port buffer, and
+# remove the tie cell that held it low. buffer_ports gives an output that a tie
+# cell drives no buffer, so such a port gets one here.
 proc drive_scan_out {name net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -201,8 +209,12 @@ proc drive_scan_out {name net} {
         $input disconnect
         $input connect $net
     } else {
+        set buffer [port_buffer $bterm]
+        [$buffer findITerm A] connect $net
+        set port_net [odb::dbNet_create $block "${name}_port"]
         $bterm disconnect
-        $bterm connect $net
+        $bterm connect $port_net
+        [$buffer findITerm Y] connect $port_net
     }
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
         set loads 0
