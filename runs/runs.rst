@@ -16,6 +16,7 @@ worst hold slack over the corners repaired.
    cts-1          global route     +1.8      0         +9.7       0         n/a    52,033   cts-1.rst
    route-1        detailed route   n/a       n/a       n/a        0         8      52,033   route-1.rst
    route-2        GDS, sign-off    -37.1     -500      +1.1       0         0      52,127   route-2.rst
+   route-3        GDS, sign-off    +1.4      0         -3.7       0         0      n/a      route-3.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,

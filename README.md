@@ -18,9 +18,9 @@ centre. Light blue is wiring on M2 to M4, blue on M5 and M6, and orange on M7.
 The design is **not signed off**. The RTL is frozen at commit 6cd403f, with a core of
 212.112 by 132.570 um in a die of 216.432 by 136.890 um. The RTL passes its twelve
 testbench runs, coverage and the mutant bars. The flow reaches a routed database with no
-router violation and a merged GDS (run `route-2`). On it the sign-off command passes
-placement, routing, grid, power, IR drop, clocks and constraints, and fails setup at SS by
-37 ps on 38 endpoints and the slew limit on the macro clock gates. DRC, LVS, gate
+router violation and a merged GDS (run `route-3`). On it the sign-off command passes
+placement, routing, grid, power, IR drop, clocks, constraints and setup, and fails hold at
+FF by 3.7 ps on two scan inputs and the slew limit by 4 ps on seven pins. DRC, LVS, gate
 simulation, equivalence and crossings have not been run yet. Every open item stands in
 `signoff/pending` with its figure.
 
@@ -38,22 +38,22 @@ The following table gives the targets of the specification against the measured 
 | Setup and hold, global route, WC and BC | not negative | +1.8 ps setup, +9.7 ps hold | `cts-1` |
 | Global route overflow | none | 0 | `cts-1` |
 | Router violations | none | 0 | `route-2` |
-| Setup slack, sign-off, SS, func and mbist | not negative | -37.1 ps, 38 endpoints (open) | `route-2` |
-| Hold slack, sign-off, every mode and corner | not negative | +1.1 ps (FF) | `route-2` |
-| Slew at SS | at most 320 ps | 91 pins over, worst 387 ps (open) | `route-2` |
+| Setup slack, sign-off, SS, func and mbist | not negative | +1.4 ps | `route-3` |
+| Hold slack, sign-off, every mode and corner | not negative | -3.7 ps at FF, 2 endpoints (open) | `route-3` |
+| Slew at SS | at most 320 ps | 7 pins over, worst 324 ps (open) | `route-3` |
 | Clock skew and latency | reported | 75 ps skew, 306 ps latency, 51 ps clock slew at TT | `route-2` |
-| Power on the workload | reported | 81.1 mW, 63.4 mW in the macros | `route-2` |
+| Power on the workload | reported | 81.0 mW | `route-3` |
 | Static IR drop | at most 3% per rail | 0.64% (4.5 mV) | `route-2` |
 | Line and branch coverage | at least 90% | 98.9% of lines, 98.2% of branches | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants` |
 | Four-state reset simulation | no unknown control output | none in 201 cycles | `make reset-sim` |
 | Scan shift through 16 chains | every chain, balanced within 10 flops | 16 chains of 478 to 479 flops pass | `make scan-sim`, placed netlist |
-| Sign-off at 800 MHz, three modes | SIGNOFF PASS | timing and layout only: FAIL (slack, electrical) | `route-2` |
+| Sign-off at 800 MHz, three modes | SIGNOFF PASS | timing and layout only: FAIL (slack, electrical) | `route-3` |
 
 The bench, coverage and mutant figures come from the landing checks at commit 325498f, and
-the flow figures from the runs named, whose records are in `runs/`. The `route-2` figures
-come from `signoff run signoff/frevo_mmu.toml --only timing,layout` on the database built by
-the flow at commit f506521. The timing of the macros rests on their typical-only views, so
+the flow figures from the runs named, whose records are in `runs/`. The `route-2` and
+`route-3` figures come from `signoff run signoff/frevo_mmu.toml --only timing,layout` on the
+databases built by the flow at commits f506521 and 5a6dde4. The timing of the macros rests on their typical-only views, so
 those figures are estimates.
 
 ## Tools
