@@ -34,7 +34,7 @@ DETAILED_ODB   = $(FLOW_RESULTS)/3_place.odb
 PLACED_ODB     = $(GLOBAL_ODB)
 OPENROAD_PYTHON = openroad -exit -no_splash -threads $(FLOW_THREADS) -python
 
-.PHONY: synth floorplan place cts route final views ci-place place-report route-report check-floorplan-case
+.PHONY: synth floorplan place cts route eco final views ci-place place-report route-report check-floorplan-case
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -67,8 +67,20 @@ $(SHIFT_HOLD_ODB): $(FLOW_RESULTS)/4_1_cts.odb
 route: cts
 	$(ORFS_CORNERS) SETUP_SLACK_MARGIN=40 route
 
+# Repair on the routed and extracted database. Its result replaces the
+# routing stage's database, from which the final stage starts.
+ECO_ODB = $(FLOW_RESULTS)/5_4_eco.odb
+
+eco: route
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ODB)
+
+$(ECO_ODB): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=10 \
+	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
 # Fill, final report with extracted parasitics, and the merged GDS
-final: route
+final: eco
 	$(ORFS_CORNERS) finish
 
 # ---------------------------------------------------------------------------

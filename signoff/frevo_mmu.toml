@@ -81,12 +81,6 @@ reason = "NONSEQ and SEQ start a transfer alike, so only htrans[1] is decoded"
 # ---------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "scan test takes the core reset straight from the pin, past the synchronizer"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
@@ -103,9 +97,10 @@ from   = ["u_ahb.acknowledge"]
 reason = "handshake acknowledge toggle from clk into hclk"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset.u_sync.sync_stage2"]
-reason = "the synchronized core reset, seen by the AHB slave on hclk"
+scheme = "reset"
+from   = ["u_core_reset.u_sync.q"]
+modes  = ["func", "mbist"]
+reason = "the core reset, synchronized on clk, passes a second two-flop synchronizer on hclk into the AHB slave"
 
 [[crossing]]
 scheme = "qualified"
