@@ -3,10 +3,9 @@
 # ---------------------------------------------------------------------------
 
 # The routed database is extracted, its parasitics read for each corner, and
-# hold, setup and slew repaired against them. Only new and resized cells move.
-# Each net whose pins changed or moved loses its wires and is routed again by
-# an incremental global route and a detailed route of the whole block. The
-# result, with fill, replaces the routing stage's database.
+# hold, setup and slew repaired against them. Only new and resized cells move,
+# and the global route is updated for the nets that changed.
+# The result, with fill, replaces the routing stage's database.
 #
 # Margins: ECO_HOLD_MARGIN and ECO_SETUP_MARGIN in ps, SLEW_MARGIN in percent.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -58,27 +57,8 @@ proc eco_insts {block} {
     return $state
 }
 
-proc eco_nets {block} {
-    set state [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins [$bterm getName]
-        }
-        dict set state [$net getName] [lsort $pins]
-    }
-    return $state
-}
-
 remove_fillers
 set insts_before [eco_insts $block]
-set nets_before  [eco_nets $block]
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -114,57 +94,40 @@ check_placement -verbose
 global_connect
 
 # ---------------------------------------------------------------------------
-# Wires of changed nets
+# Wires
 # ---------------------------------------------------------------------------
 
-set insts_after [eco_insts $block]
-set nets_after  [eco_nets $block]
-set changed_insts {}
-dict for {name state} $insts_after {
+# With the old wires kept, the detailed router routed every net along its
+# guide again and counted 1.3 million markers in its first pass. Every signal
+# wire is removed, and the block is routed again along the updated guides.
+set changed 0
+dict for {name state} [eco_insts $block] {
     if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
-        lappend changed_insts $name
+        incr changed
     }
 }
-set removed_insts 0
-dict for {name state} $insts_before {
-    if {![dict exists $insts_after $name]} {
-        incr removed_insts
-    }
-}
-set dirty [dict create]
-dict for {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        dict set dirty $name 1
-    }
-}
-foreach name $changed_insts {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set dirty [$net getName] 1
-        }
-    }
-}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
 set destroyed 0
-foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-utl::report "ECO: [llength $changed_insts] cells new, resized or moved, $removed_insts removed;\
- [dict size $dirty] nets changed, $destroyed of them lose their wires"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+utl::report "ECO: $changed cells new, resized or moved; wires of $destroyed nets removed"
 
 # ---------------------------------------------------------------------------
 # Detailed route, fill
 # ---------------------------------------------------------------------------
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1 \
+    -drc_report_iter_step 5
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }
