@@ -79,7 +79,7 @@ clean:
 FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(BUILD)/final/frevo_mmu.v
 
-signoff: signoff-command signoff-scripts views
+signoff: signoff-command signoff-scripts views route-report
 
 signoff-command: final
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/frevo_mmu
