@@ -1279,12 +1279,16 @@ Interface, apart from the RTL, and checks every port against a reference model. 
                            first cycle after it rises, then readback.
    ``test=ahb``            The register map, ERROR cases, TABLE_HI without a matching low half,
                            and a thread's configuration rewritten while it misses, with every
-                           ``l2_req_addr`` checked to lie in the old or the new table.
+                           ``l2_req_addr`` checked to lie in the old or the new table. A size
+                           is disabled at 12 offsets while a walk moves on to it, and the walk
+                           must go on to the next enabled size of its own thread or fault.
    ``test=faults``         Page faults, threads with no enabled size, probes of every size, a
                            repaired fault found on the next walk, walk cache index collisions.
    ``test=merge``          Joins from both ports and several threads, a miss in the cycle in
                            which its walk ends, and six walks holding misses that wait behind
-                           their threads' unstarted misses.
+                           their threads' unstarted misses. With every slot busy, two threads
+                           each miss one page twice, one page unmapped, in every miss queue
+                           position, and each pair must end with its own page's result.
    ``test=random``         Constrained random traffic on every port against the reference model.
    ``test=bist_fault``     One stuck cell in every macro model, turned on by plusargs. Two BIST
                            runs, from BIST_CTRL and from ``bist_start``, must both report all
