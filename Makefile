@@ -82,7 +82,7 @@ FINAL_NETLIST = $(BUILD)/final/frevo_mmu.v
 signoff: signoff-command signoff-scripts views route-report
 
 signoff-command: final
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/frevo_mmu
+	signoff run $(CONFIG) -j 12 --out $(BUILD)/signoff/frevo_mmu
 
 signoff-scripts: final
 	mkdir -p $(BUILD)/final

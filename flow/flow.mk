@@ -8,8 +8,8 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/frevo_mmu/base
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/frevo_mmu/base
 FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/frevo_mmu/base
 
-# Eight threads on every stage, beside other work on the machine
-FLOW_THREADS   = 8
+# Twelve threads on every stage
+FLOW_THREADS   = 12
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, unless it is barred.
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.

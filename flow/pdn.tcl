@@ -41,6 +41,9 @@ set m5_pitch   [format %.3f $m5_pitch]
 # the whole block. With the specification's macro power on top of Liberty's,
 # the register files drew the worst drop: 5.8% with 5.38 and 8.64 um, 1.9%
 # with these pitches. M6 and M7 carry only the via stacks.
+#
+# A stack under a 1.2 um M8 strap left M6 pads 1.146 um tall, over the deck's
+# 0.64 um limit for M6 (M6.W.2). Seven rows of cuts keep the pads 0.522 um tall.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -50,7 +53,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_columns 1
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_columns 1 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ---------------------------------------------------------------------------
