@@ -64,8 +64,8 @@ estimates.
 Known weaknesses:
 
 - The 17 macros are clocked up to 135 ps after the earliest flops (373 against 238 ps at
-  WC), because their
-  clock gates hang on the register tree after it is built. Timing is met with it.
+  WC), because their clock gates hang on the register tree after it is built. Timing is
+  met with it.
 - The ECO stage routes the whole block again (58 minutes), because the detailed router
   routed every net again along its guide when the old wires were kept (`eco-1`).
 - `l2_req_ready` and `ls_demap_valid` pass several gates before their flops.
