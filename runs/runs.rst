@@ -17,9 +17,18 @@ worst hold slack over the corners repaired.
    route-1        detailed route   n/a       n/a       n/a        0         8      52,033   route-1.rst
    route-2        GDS, sign-off    -37.1     -500      +1.1       0         0      52,127   route-2.rst
    route-3        GDS, sign-off    +1.4      0         -3.7       0         0      n/a      route-3.rst
+   signoff-1      whole sign-off   +1.4      0         -3.7       0         n/a    52,432   signoff-1.rst
+   eco-1          ECO, stopped     +1.4      0         -3.7       n/a       n/a    52,519   eco-1.rst
+   clean-1        make signoff     +2.2      0         +7.5       0         1,083  52,519   clean-1.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
 and route-2 the sign-off command's extraction and corners. Hold is repaired only after the clock tree. The core is 212.11 by 132.57 um in
 every run from place-1 on. Cells are the synthesized standard cells up to place-1, and the
 instances that the detailed placer reports after that, taps and repair buffers included.
+
+From signoff-1 on, DRC counts the markers of the sign-off command's deck in the windows
+that it samples, and earlier the detailed router's own markers. signoff-1 ran on the
+route-3 database, whose GDS had lost its routing, so its DRC count is not given. eco-1
+gives the figures before its repair. ``signoff.csv`` in this folder is written by
+``signoff run signoff/frevo_mmu.toml --record``, on the clean-1 build.
