@@ -7,7 +7,7 @@ BUILD   := build
 CONFIG  := signoff/frevo_mmu.toml
 THREADS ?= 4
 
-.PHONY: all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case model signoff signoff-command signoff-scripts clean
+.PHONY: all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case model signoff signoff-command signoff-scripts bist-log clean
 
 all: place
 
@@ -79,7 +79,14 @@ clean:
 FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(BUILD)/final/frevo_mmu.v
 
-signoff: signoff-command signoff-scripts views route-report
+signoff: signoff-command signoff-scripts views bist-log route-report
+
+# The BIST run of the final netlist, from the sign-off command's gate simulation
+BIST_LOG = $(BUILD)/signoff/frevo_mmu/gatesim/final/run.test=bist.ones.log
+
+bist-log: views
+	grep -q "^BENCH PASS" "$(BIST_LOG)"
+	cp "$(BIST_LOG)" $(VIEWS)/frevo_mmu_bist_final.log
 
 signoff-command: final
 	signoff run $(CONFIG) -j 12 --out $(BUILD)/signoff/frevo_mmu

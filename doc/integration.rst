@@ -176,16 +176,20 @@ The hand-off views are built from a checkout by the following make targets.
    =========================  ===================================================  ==============
    View                       Contents                                             Target
    =========================  ===================================================  ==============
-   GDS                        Routed layout of the block                           ``make gds``
+   GDS                        Routed layout of the block                           ``make views``
    LEF abstract               Outline, pins, supply straps, obstructions, with     ``make views``
                               every third M7 track left open
-   Liberty timing model       One per corner (SS, TT, FF), each written alone      ``make views``
+   Liberty timing model       One for SS and one for FF, each written in a         ``make views``
+                              session with only its corner loaded
    Netlist                    Final Verilog netlist, scan chains included          ``make views``
-   SPEF                       Parasitics of the routed block                       ``make views``
-   SDC                        Block constraints for ``func``, ``mbist``,           ``make views``
-                              ``shift``
-   BIST run log               The BIST run on the final netlist                    ``make views``
+   SPEF                       Parasitics of the routed block, one extraction       ``make views``
+                              for both corners
+   SDC                        The flow's final constraints, and the block          ``make views``
+                              constraints for ``func``, ``mbist`` and ``shift``
+                              under ``constraints/``, read from the views folder
+   BIST run log               The BIST run on the final netlist, from the          ``make signoff``
+                              sign-off command's gate simulation
    =========================  ===================================================  ==============
 
-The kit has no layout for the SRAM macros, so each macro stands in the GDS as an empty cell
-named after its master.
+Every view is written to ``build/views/``. The kit has no layout for the SRAM macros, so
+each macro stands in the GDS as an empty cell named after its master.

@@ -125,6 +125,7 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/frevo_mmu.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/frevo_mmu.v
 	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/frevo_mmu.sdc
+	cp -r constraints $(VIEWS)/
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/frevo_mmu_WC.spef
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/frevo_mmu_BC.spef
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS)/frevo_mmu_model.sdc
