@@ -20,6 +20,7 @@ worst hold slack over the corners repaired.
    signoff-1      whole sign-off   +1.4      0         -3.7       0         n/a    52,432   signoff-1.rst
    eco-1          ECO, stopped     +1.4      0         -3.7       n/a       n/a    52,519   eco-1.rst
    clean-1        make signoff     +2.2      0         +7.5       0         1,083  52,519   clean-1.rst
+   clean-2        make signoff     -11.1     -52.9     +7.4       0         0      51,944   clean-2.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
@@ -31,4 +32,5 @@ From signoff-1 on, DRC counts the markers of the sign-off command's deck in the 
 that it samples, and earlier the detailed router's own markers. signoff-1 ran on the
 route-3 database, whose GDS had lost its routing, so its DRC count is not given. eco-1
 gives the figures before its repair. ``signoff.csv`` in this folder is written by
-``signoff run signoff/frevo_mmu.toml --record``, on the clean-1 build.
+``signoff run signoff/frevo_mmu.toml --record``, on the clean-1 build, with the wire
+length and the excepted endpoints recorded again on the clean-2 build.
