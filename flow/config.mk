@@ -44,8 +44,11 @@ export POST_SYNTH_TCL   = $(FLOW_DIR)/synth_report.tcl
 # Floorplan
 # ---------------------------------------------------------------------------
 
+# Outline fixed at RTL freeze, from 52% utilization of the frozen netlist
 export CORE_TARGET_UTIL   = 0.52
 export CORE_ASPECT        = 1.6
+export CORE_WIDTH_UM      = 212.112
+export CORE_HEIGHT_UM     = 132.570
 # 8 rows, and a multiple of the 48 nm track pitch that place_macro snaps to,
 # so that a macro flush with the core edge lands exactly on it
 export CORE_DIE_MARGIN    = 2.16

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# floorplan.tcl  Scan swap and outline from the synthesized area
+# floorplan.tcl  Scan swap and fixed outline
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scan_replace.tcl
@@ -34,13 +34,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Core of the target utilization, 1.6 times as wide as tall, snapped to whole
-# sites and rows. The die adds a margin of whole rows and sites.
-set core_target [expr {($cell_area + $macro_area) / $::env(CORE_TARGET_UTIL)}]
-set core_height [expr {sqrt($core_target / $::env(CORE_ASPECT))}]
-set core_width  [expr {$core_height * $::env(CORE_ASPECT)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+# The core of the frozen netlist: 52% utilization at 1.6:1, snapped to whole
+# sites and rows. Later RTL changes keep it, so utilization moves instead.
+set core_width  [expr {round($::env(CORE_WIDTH_UM) / $site_width) * $site_width}]
+set core_height [expr {round($::env(CORE_HEIGHT_UM) / $row_height) * $row_height}]
 set margin      $::env(CORE_DIE_MARGIN)
 
 set die_width  [expr {$core_width + 2 * $margin}]

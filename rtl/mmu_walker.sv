@@ -265,6 +265,12 @@ module mmu_walker #(
   logic [39:6]                  p3_bucket;
   logic                         p3_cache;
   logic [WALK_SLOTS-1:0]        p3_to_l2;
+  logic [34:0]                  p3_va;
+  logic [15:0]                  p3_ctx;
+  logic [1:0]                   p3_size;
+  logic [34:0]                  cache_slot_va;
+  logic [15:0]                  cache_slot_ctx;
+  logic [1:0]                   cache_slot_size;
 
   // Walk cache compare
   logic [WALK_SLOTS-1:0]        cache_pick;
@@ -529,20 +535,31 @@ module mmu_walker #(
     end
   end
 
+  // The picked slot's VA, context and size are registered here, so that the
+  // bucket compare of cycle 4 starts from flops. A slot in cycle 3 takes no
+  // new VA or size before its compare.
+  always_comb begin
+    p3_va   = '0;
+    p3_ctx  = '0;
+    p3_size = '0;
+    for (int s = 0; s < WALK_SLOTS; s++) begin
+      p3_va   = p3_va | ({35{p3_pick[s]}} & slot_va[s]);
+      p3_ctx  = p3_ctx | ({16{p3_pick[s]}} & slot_ctx[s]);
+      p3_size = p3_size | ({2{p3_pick[s]}} & slot_size[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|p3_pick) begin
+      cache_va   <= p3_va;
+      cache_ctx  <= p3_ctx;
+      cache_size <= p3_size;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Cycle 4: walk cache bucket compare
   // -------------------------------------------------------------------------
-
-  always_comb begin
-    cache_va   = '0;
-    cache_ctx  = '0;
-    cache_size = '0;
-    for (int s = 0; s < WALK_SLOTS; s++) begin
-      cache_va   = cache_va | ({35{cache_pick[s]}} & slot_va[s]);
-      cache_ctx  = cache_ctx | ({16{cache_pick[s]}} & slot_ctx[s]);
-      cache_size = cache_size | ({2{cache_pick[s]}} & slot_size[s]);
-    end
-  end
 
   // The lowest matching entry of the bucket is used
   always_comb begin
@@ -1000,9 +1017,12 @@ module mmu_walker #(
     end
   end
 
+  // A free fill entry follows its slot, so the entry's load enable is the
+  // registered busy flag and not the walk end, which comes late in cycle 4
+  // from the bucket compare. The entry is read only while it is busy.
   always_ff @(posedge clk) begin
     for (int s = 0; s < WALK_SLOTS; s++) begin
-      if (fill_load[s]) begin
+      if (!fill_busy[s]) begin
         fill_ctx[s]  <= slot_ctx[s];
         fill_va[s]   <= slot_va[s];
         fill_pa[s]   <= result_pa[s];
@@ -1042,5 +1062,28 @@ module mmu_walker #(
   // -------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (rst) !(|(fill_load & fill_busy)));
+
+  // The registered compare operands equal the picked slot's
+  always_comb begin
+    cache_slot_va   = '0;
+    cache_slot_ctx  = '0;
+    cache_slot_size = '0;
+    for (int s = 0; s < WALK_SLOTS; s++) begin
+      cache_slot_va   = cache_slot_va | ({35{cache_pick[s]}} & slot_va[s]);
+      cache_slot_ctx  = cache_slot_ctx | ({16{cache_pick[s]}} & slot_ctx[s]);
+      cache_slot_size = cache_slot_size | ({2{cache_pick[s]}} & slot_size[s]);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    |cache_pick |-> cache_va == cache_slot_va && cache_ctx == cache_slot_ctx && cache_size == cache_slot_size);
+
+  // A fill entry changes only while it is free
+  generate
+    for (genvar g = 0; g < WALK_SLOTS; g++) begin : g_fill_check
+      assert property (@(posedge clk) disable iff (rst)
+        fill_busy[g] |=> $stable({fill_ctx[g], fill_va[g], fill_pa[g], fill_attr[g], fill_size[g]}));
+    end
+  endgenerate
 
 endmodule
