@@ -6,7 +6,7 @@
 # takes those gates as macro sinks and gives them a shallow tree of their own,
 # which reached the macros 50 to 120 ps after their flops at SS. The gates'
 # clock pins are disconnected for the build, and post_cts.tcl hangs each gate
-# on the register tree one level above the leaves.
+# on the register tree net whose arrival puts its macro at the flops' median.
 #
 # The wrappers use ICGx1, which drives a 25 fF macro clock pin with a 390 ps
 # edge at SS, over the 320 ps limit, so these gates are swapped for ICGx4.

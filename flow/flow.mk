@@ -115,24 +115,44 @@ route-report: final
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-VIEWS = $(CURDIR)/build/views
+VIEWS         ?= $(CURDIR)/build/views
+VIEWS_MANIFEST = $(VIEWS)/manifest.txt
+
+views: final
+	$(MAKE) --no-print-directory -f flow/flow.mk $(VIEWS_MANIFEST)
 
 # The timing models are written one corner a session, from the final SDC
-# without set_driving_cell. The platform has one extraction rule set, so the
-# SPEF of both corners is the same extraction.
-views: final
+# without set_driving_cell. The platform has one extraction rule set, so one
+# SPEF serves both corners. The model comparison runs in sta, since it links
+# a second design. The manifest comes last, once every view is written and the
+# abstract has passed its check.
+$(VIEWS_MANIFEST): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.spef \
+                   flow/views.tcl flow/abstract.tcl flow/scan_description.tcl flow/views_compare.tcl scripts/check_floorplan.py
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/frevo_mmu.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/frevo_mmu.v
 	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/frevo_mmu.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/frevo_mmu.spef
 	cp -r constraints $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/frevo_mmu_WC.spef
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/frevo_mmu_BC.spef
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS)/frevo_mmu_model.sdc
 	for corner in WC BC; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ORFS_CORNERS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	VIEW_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	VIEW_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_description.tcl RUN_LOG_NAME_STEM=views_scan
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --lef $(VIEWS)/frevo_mmu.lef \
+	  --odb $(FLOW_RESULTS)/6_final.odb --config flow/config.mk > $(FLOW_LOGS)/views_lef.log 2>&1; \
+	  status=$$?; cat $(FLOW_LOGS)/views_lef.log; exit $$status
+	for corner in WC BC; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ORFS_CORNERS) OPENROAD_EXE=$$(command -v sta) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/views_compare.tcl RUN_LOG_NAME_STEM=views_compare_$$corner || exit 1; \
+	done
+	cd $(VIEWS) && find . -type f ! -name '$(notdir $@)*' -printf '%P\n' | sort | while read -r view; do \
+	  printf '%-40s %10d  %s\n' "$$view" $$(stat -c %s "$$view") $$(sha256sum "$$view" | cut -d' ' -f1); \
+	done > $@.tmp
+	mv $@.tmp $@
 
 # ---------------------------------------------------------------------------
 # Floorplan check on a known bad input
@@ -148,3 +168,54 @@ check-floorplan-case: ci-place
 	while read -r line; do \
 	  grep -qF -- "$$line" $(FLOW_LOGS)/floorplan_bad.log || { echo "not reported: $$line"; exit 1; }; \
 	done < tests/cases/floorplan_bad.expected
+
+# ---------------------------------------------------------------------------
+# Abstract check on a known bad input
+# ---------------------------------------------------------------------------
+
+.PHONY: check-abstract-case
+
+# check_floorplan.py --lef must fail on a copy of the abstract whose M7
+# obstruction covers one reserved track, and name it as in
+# tests/cases/abstract_bad.expected.
+check-abstract-case: views
+	awk -f tests/cases/abstract_bad.awk $(VIEWS)/frevo_mmu.lef > $(FLOW_WORK)/abstract_bad.lef
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --lef $(FLOW_WORK)/abstract_bad.lef \
+	  --odb $(FLOW_RESULTS)/6_final.odb --config flow/config.mk > $(FLOW_LOGS)/abstract_bad.log 2>&1
+	while read -r line; do \
+	  grep -qF -- "$$line" $(FLOW_LOGS)/abstract_bad.log || { echo "not reported: $$line"; exit 1; }; \
+	done < tests/cases/abstract_bad.expected
+
+# ---------------------------------------------------------------------------
+# Worst slack by path group
+# ---------------------------------------------------------------------------
+
+.PHONY: group-report
+
+GROUPS_DIR = $(FLOW_REPORTS)/groups
+
+# One session for each mode and corner, on the final database and its SPEF.
+# The stock run target keeps the status of its log pipe, so a missing report
+# is what fails the rule.
+group-report: final
+	mkdir -p $(GROUPS_DIR)
+	for mode in func mbist shift; do for corner in WC BC; do \
+	  report=$(GROUPS_DIR)/$${mode}_$$corner.txt; rm -f $$report; \
+	  GROUP_MODE=$$mode GROUP_CORNER=$$corner GROUP_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  GROUP_SPEF=$(FLOW_RESULTS)/6_final.spef GROUP_REPORT=$$report \
+	    $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl \
+	    RUN_LOG_NAME_STEM=groups_$${mode}_$$corner; \
+	  test -s $$report || { echo "no report: $$report"; exit 1; }; \
+	done; done
+
+# ---------------------------------------------------------------------------
+# Layer usage and worst-path detours
+# ---------------------------------------------------------------------------
+
+.PHONY: congestion-report
+
+# Slow corner only, so that the worst paths are those of setup at SS
+congestion-report: final
+	rm -f $(FLOW_LOGS)/report_congestion.log
+	FLOW_STAGE=6_final $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_congestion.tcl RUN_LOG_NAME_STEM=report_congestion
+	grep -q "Nets of both path sets that use M5 or M6" $(FLOW_LOGS)/report_congestion.log

@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # check_floorplan.py  Floorplan, layer and scan targets of the block
 # ---------------------------------------------------------------------------
-"""Run with openroad -python: check_floorplan.py --odb PLACED --config flow/config.mk"""
+"""Run with openroad -python: check_floorplan.py --odb PLACED --config flow/config.mk,
+or check_floorplan.py --lef ABSTRACT --odb FINAL --config flow/config.mk"""
 
 import argparse
 import fnmatch
@@ -271,6 +272,137 @@ def check_reserved_tracks(block):
 
 
 # ---------------------------------------------------------------------------
+# LEF abstract against the final database
+# ---------------------------------------------------------------------------
+
+def read_lef(path, dbu):
+    """Pins as {name: (use, {layer: [rects]})} and obstructions as {layer: [rects]}, in database units"""
+    pins = {}
+    obstructions = {}
+    size = None
+    shapes = None
+    layer = None
+    with open(path) as lef:
+        for number, line in enumerate(lef, 1):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = (round(float(words[1]) * dbu), round(float(words[3]) * dbu))
+            elif words[0] == "PIN":
+                pins[words[1]] = ["SIGNAL", {}]
+                shapes = pins[words[1]][1]
+            elif words[0] == "USE" and shapes is not None and shapes is not obstructions:
+                pins[next(reversed(pins))][0] = words[1]
+            elif words[0] == "OBS":
+                shapes = obstructions
+            elif words[0] == "LAYER" and shapes is not None:
+                layer = words[1]
+                shapes.setdefault(layer, [])
+            elif words[0] == "RECT":
+                try:
+                    rect = tuple(round(float(word) * dbu) for word in words[1:5])
+                except ValueError:
+                    rect = ()
+                if len(rect) != 4 or shapes is None or layer is None:
+                    check(False, f"{path} line {number} not understood: {line.strip()}")
+                    continue
+                shapes[layer].append(rect)
+            elif words[0] == "END" and len(words) == 2 and words[1] in pins:
+                shapes = None
+                layer = None
+    return size, pins, obstructions
+
+
+def check_abstract(path, block, settings):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    size, pins, obstructions = read_lef(path, dbu)
+    check(size == (die.dx(), die.dy()),
+          f"abstract size {[microns(block, value) for value in size or (0, 0)]} um, die"
+          f" {microns(block, die.dx())} x {microns(block, die.dy())} um")
+
+    # Signal pins on their edges and layers
+    layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    signal = layers[layers.index(settings["MIN_ROUTING_LAYER"]) - 1:layers.index(settings["MAX_ROUTING_LAYER"]) + 1]
+    misplaced = []
+    for name, (use, shapes) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        wanted = next((side for patterns, side in PIN_SIDES
+                       if any(fnmatch.fnmatchcase(name, p) for p in patterns)), None)
+        for layer, rects in shapes.items():
+            for x0, y0, x1, y1 in rects:
+                distances = {"west": x0 - die.xMin(), "east": die.xMax() - x1,
+                             "south": y0 - die.yMin(), "north": die.yMax() - y1}
+                side = min(distances, key=distances.get)
+                if layer not in signal or side != wanted or distances[side] != 0:
+                    misplaced.append(f"{name} on {side} {layer}, {wanted} expected")
+    signal_pins = [name for name, (use, _) in pins.items() if use not in ("POWER", "GROUND")]
+    check(len(signal_pins) == len([b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")])
+          and not misplaced,
+          f"abstract: {len(signal_pins)} signal pins on their edges and layers {signal[0]}-{signal[-1]}"
+          + (f", {len(misplaced)} wrong, e.g. {misplaced[:4]}" if misplaced else ""))
+
+    # Supply pins hold every M8 and M9 strap of their net
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        straps = {(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                  for swire in net.getSWires() for box in swire.getWires()
+                  if not box.isVia() and box.getTechLayer().getName() in ("M8", "M9")}
+        use, shapes = pins.get(net.getName(), ("", {}))
+        written = {(layer, rect) for layer, rects in shapes.items() for rect in rects}
+        check(use == net.getSigType() and written == straps,
+              f"supply pin {net.getName()}: {len(written)} rects on {sorted(shapes)},"
+              f" {len(straps)} straps on M8 and M9 in the database, {len(straps - written)} missing,"
+              f" {len(written - straps)} not in the database")
+
+    # M1 to M6 obstructed over the whole die
+    whole = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+    for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
+        covered_die = any(x0 <= whole[0] and y0 <= whole[1] and x1 >= whole[2] and y1 >= whole[3]
+                          for x0, y0, x1, y1 in obstructions.get(layer, []))
+        check(covered_die, f"abstract {layer} obstructed over the whole die")
+
+    # Every third M7 track open over the whole block, with a wire's half width
+    # and one spacing clear on each side, and M7 obstructed everywhere else
+    m7 = block.getTech().findLayer("M7")
+    tracks = block.findTrackGrid(m7).getGridX()
+    clear = m7.getWidth() // 2 + m7.getSpacing()
+    rects = obstructions.get("M7", []) + [rect for _, shapes in pins.values() for rect in shapes.get("M7", [])]
+    blocked = []
+    for x in tracks[0::3]:
+        hits = [rect for rect in rects if rect[0] < x + clear and rect[2] > x - clear]
+        if hits:
+            blocked.append(x)
+            if len(blocked) <= 10:
+                x0, y0, x1, y1 = hits[0]
+                print(f"FAIL  reserved M7 track at x {microns(block, x):.3f} um obstructed by RECT"
+                      f" {microns(block, x0):.3f} {microns(block, y0):.3f} {microns(block, x1):.3f} {microns(block, y1):.3f}")
+    check(not blocked, f"abstract M7: {len(tracks[0::3]) - len(blocked)} of {len(tracks[0::3])} reserved tracks"
+          f" open over the whole block, {len(blocked)} obstructed")
+
+    spans = sorted((x0, x1) for x0, y0, x1, y1 in obstructions.get("M7", [])
+                   if y0 <= die.yMin() and y1 >= die.yMax())
+    openings = [(x - clear, x + clear) for x in tracks[0::3]]
+    edges = sorted(spans + [(max(x0, die.xMin()), min(x1, die.xMax())) for x0, x1 in openings])
+    reach = die.xMin()
+    gaps = []
+    for x0, x1 in edges:
+        if x0 > reach:
+            gaps.append((x0, reach))
+        reach = max(reach, x1)
+    if reach < die.xMax():
+        gaps.append((die.xMax(), reach))
+    check(not gaps, f"abstract M7 obstructed outside the reserved tracks"
+          + (f": {len(gaps)} open gaps, first at x {microns(block, gaps[0][1]):.3f} um" if gaps else ""))
+
+    stray = sorted(set(obstructions) - {"M1", "M2", "M3", "M4", "M5", "M6", "M7"})
+    check(not stray, f"abstract obstructions only on M1 to M7" + (f", also on {stray}" if stray else ""))
+
+
+# ---------------------------------------------------------------------------
 # Scan chains and threshold voltage mix, on the placed database
 # ---------------------------------------------------------------------------
 
@@ -380,29 +512,36 @@ def check_vt(block):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--odb", required=True, help="placed database, or the final one with --lef")
     parser.add_argument("--floorplan", help="floorplan database (default: 2_floorplan.odb beside --odb)")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--lef", help="check this LEF abstract against --odb instead")
     args = parser.parse_args()
 
     settings = read_config(args.config)
     floorplan = args.floorplan or os.path.join(os.path.dirname(args.odb), "2_floorplan.odb")
-    for path in (args.odb, floorplan):
+    paths = (args.odb, args.lef) if args.lef else (args.odb, floorplan)
+    for path in paths:
         if not os.path.exists(path):
             print(f"FAIL  {path} does not exist")
             return 1
 
-    print(f"Floorplan database {floorplan}")
-    _, block = load(floorplan)
-    check_outline(block, settings)
+    if args.lef:
+        print(f"Abstract {args.lef} against {args.odb}")
+        _, block = load(args.odb)
+        check_abstract(args.lef, block, settings)
+    else:
+        print(f"Floorplan database {floorplan}")
+        _, block = load(floorplan)
+        check_outline(block, settings)
 
-    print(f"Placed database {args.odb}")
-    _, block = load(args.odb)
-    check_macros(block)
-    check_pins(block, settings)
-    check_reserved_tracks(block)
-    check_scan(block, settings)
-    check_vt(block)
+        print(f"Placed database {args.odb}")
+        _, block = load(args.odb)
+        check_macros(block)
+        check_pins(block, settings)
+        check_reserved_tracks(block)
+        check_scan(block, settings)
+        check_vt(block)
 
     print(f"check_floorplan: {len(failures)} failed")
     return 1 if failures else 0
