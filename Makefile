@@ -7,7 +7,7 @@ BUILD   := build
 CONFIG  := signoff/frevo_mmu.toml
 THREADS ?= 4
 
-.PHONY: all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case model signoff signoff-command signoff-scripts bist-log clean
+.PHONY: all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case mbist-sdc-case model signoff signoff-command signoff-scripts bist-log clean
 
 all: place
 
@@ -26,7 +26,7 @@ ci: check-design ci-flow
 
 # The flow's own Makefile is not safe to run in parallel, so .ci/run starts
 # check-design in the background and runs this target alone.
-ci-flow: check-early check-floorplan check-floorplan-case reset-sim reset-sim-case scan-sim-case
+ci-flow: check-early check-floorplan check-floorplan-case reset-sim reset-sim-case scan-sim-case mbist-sdc-case
 
 check-design:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/design
@@ -67,6 +67,20 @@ scan-sim-case: scan-sim
 	! scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(BUILD)/scan_sim_bad/chains.txt $(BUILD)/scan_sim_bad
 	grep -q "^SCAN SIM FAIL: 1 of 16 chains" $(BUILD)/scan_sim_bad/run.log
 	grep -q "^chain  3: .* FAILED" $(BUILD)/scan_sim_bad/run.log
+
+# ---------------------------------------------------------------------------
+# Memory test constraints on a renamed collar select register
+# ---------------------------------------------------------------------------
+
+# The mbist constraints must stop with an error on a copy of the placed block
+# whose collar select register has another name. check-early reads them on
+# the block as placed, where they must pass.
+MBIST_CASE_LOG = $(FLOW_LOGS)/mbist_collar_renamed.log
+
+mbist-sdc-case: ci-place
+	! CASE_IN=$(GLOBAL_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/mbist_collar_renamed.tcl \
+	  RUN_LOG_NAME_STEM=mbist_collar_renamed > /dev/null 2>&1
+	grep -q "mbist: 0 pins match u_bist.b128_sel" $(MBIST_CASE_LOG)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -52,7 +52,7 @@
       "+test=faults",
       "+test=merge",
       "+test=random",
-      "+test=bist_fault +macro_fault_128x64 +macro_fault_64x256 +macro_fault_32x46 +macro_fault_64x64"
+      "+test=bist_fault +macro_clock_check +stuck_cells=dtlb.g_way[1].u_tag:0:5:1,dtlb.g_way[2].u_data:0:0:1:500,itlb.g_way[1].u_data:0:20:0,walk_cache.u_high:7:110:1,missq.u_store_low:0:3:0,table_cfg.u_store:0:40:1"
     ]
   },
   "spec": "doc/spec.rst",

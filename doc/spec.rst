@@ -118,6 +118,18 @@ macro clock passes a clock gate (``ICGx1_ASAP7_75t_R`` in ``mmu_clock_gate``) th
 enabled only in cycles that access the macro, with ``scan_en`` on its test enable. The
 flip-flops are not clock gated.
 
+The macro clock pins are balanced to the median clock arrival of the flip-flops. An
+earlier macro clock moves slack from the macro writes (setup) and the macro reads (hold)
+to the macro reads (setup) and the macro writes (hold), one for one. On the routed block
+of run clean-2, whose macros were clocked 45 ps after the median flip-flop at SS, the worst
+macro read (the walk cache bucket into the walker) had 26.6 ps of setup slack, its write
+159.9 ps, macro read hold at FF at least 177.8 ps and macro write hold 7.6 ps after hold
+repair (report of ``flow/report_groups.tcl``). Balancing takes about 45 ps from the writes
+and gives it to the reads, which then no longer bind. A further skew would only add read
+slack that is not needed, and take hold margin from the writes. The clock gates are
+therefore moved after the tree is built to the tree net whose arrival brings each macro to
+the median flip-flop arrival.
+
 The crossings between the domains are these:
 
 - AHB accesses to core-domain state, by a request and an acknowledge that each pass a
@@ -205,14 +217,18 @@ their ports.
    func      ``clk`` 1.25 ns,           ``scan_en`` = 0,            Normal operation
              ``hclk`` 2.0 ns,           ``test_mode`` = 0
              asynchronous
-   mbist     As func                    As func                     Memory test at speed
+   mbist     As func                    As func, and the collar     Memory test at speed
+                                        select register's output
+                                        at the BIST side
    shift     ``clk`` and ``hclk``       ``scan_en`` = 1,            Scan shift on 16 chains
              10 ns, timed together      ``test_mode`` = 1
    ========  =========================  ==========================  ===============================
 
-The BIST controller and the collars are clocked by ``clk`` like the functional logic, so
-``mbist`` needs no case analysis beyond that of ``func``. It is timed as a mode of its own
-so that the memory test at speed has its own sign-off record. In ``shift`` both clocks come
+The BIST controller and the collars are clocked by ``clk`` like the functional logic. In
+``mbist`` the collar select register (``u_bist.b128_sel``) is held at the BIST side, so
+that the macro pins are timed from the BIST's own registers. Its constraint must match
+exactly one pin, and the mode's constraints stop with an error otherwise, so that a renamed
+register cannot leave the mode timed as ``func``. In ``shift`` both clocks come
 from the tester at 100 MHz and are timed as related clocks.
 
 The scan chains are inserted by the flow. There are 16, balanced within 10 flip-flops. A
@@ -595,14 +611,16 @@ port and read on its read port.
 10.2 Run
 ~~~~~~~~
 
-A run is started by a rising edge of ``bist_start`` or by a write of BIST_CTRL bit 0, and
-a start during a run is ignored. The block first drains. Lookup and demap ready go low, a
-demap in progress finishes, every recorded miss is walked and gets its done event, and
-every L2 response is received. The collars then take the macros, and the four geometries
-run at once. When the last read has been compared, the controller pulses the reset of every
-core unit, raises ``bist_done`` and leaves the result in BIST_FAIL. The block is then in the
-state that follows a core reset, with every table disabled, because every macro has been
-overwritten.
+A run is started by a rising edge of ``bist_start`` or by a write of BIST_CTRL bit 0. A
+start during a run is ignored and changes nothing, so the fail flags already set in the
+collars are kept. The block first drains. Lookup and demap ready go low, a demap in
+progress finishes, every recorded miss is walked and gets its done event, and every L2
+response is received. The collars take the macros once every unit has been idle for four
+cycles in a row, and the four geometries run at once. The fail flags are cleared at the
+start and by the end-of-run clear. When the last read has been compared, the controller
+pulses the reset of every core unit, raises ``bist_done`` and leaves the result in
+BIST_FAIL. The block is then in the state that follows a core reset, with every table
+disabled, because every macro has been overwritten.
 
 10.3 Cycle Count
 ~~~~~~~~~~~~~~~~
@@ -621,10 +639,32 @@ counts are as follows.
    64 x 64       1       64     1,280
    ============  ======  =====  ============
 
-With the geometries in parallel, as built, the run takes 2,560 march cycles plus a few
-cycles to drain an idle block, to compare the last read and to clear. With the geometries
-one after another it would take 5,760. Both are well under the limit of 20,000 cycles, at
-13% and 29% of it. With traffic, the drain adds the time to finish the walks in flight.
+With the geometries in parallel, as built, a run on an idle block takes 2,569 cycles, and
+``bist_done`` rises at the 2,569th ``clk`` edge after the edge that samples the start (the
+first high sample of ``bist_start``, or the core-domain cycle that performs the BIST_CTRL
+write). The following table gives the parts.
+
+.. table:: Cycles of a run on an idle block
+
+   =====================================  ======
+   Step                                   Cycles
+   =====================================  ======
+   Leave idle                             1
+   Drain, four idle cycles                4
+   March, 128 x 64 geometry               2,560
+   Last read to BIST_FAIL                 3
+   End-of-run clear                       1
+   Total                                  2,569
+   =====================================  ======
+
+When a unit is busy at the start, the four drain cycles count from the first cycle in
+which every unit is idle, so ``bist_done`` rises 2,569 cycles after the last busy cycle. A
+lookup keeps its pipeline busy up to the cycle of its response, so with lookups that hit
+in flight ``bist_done`` rises 2,569 cycles after the last lookup response. A walk in
+flight adds the time to finish it.
+
+With the geometries one after another a run would take 5,760 march cycles. Both are well
+under the limit of 20,000 cycles, at 13% and 29% of it.
 
 11. Protocol Model
 ------------------
@@ -1060,9 +1100,27 @@ and aspect. With the 6,739 um2 of cells measured after the first synthesis and t
 flop swap, the flow sizes the core to 212.11 by 132.57 um (run place-1).
 
 The RTL was frozen at commit 6cd403f, and the outline of the frozen netlist is given in the
-following table. Later commits changed only the macro simulation models and the
-testbench. From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test.
+following table. From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and keeps the outline, which the flow holds fixed. The changes made since
+the freeze are listed in the following table.
+
+.. table:: RTL changes after freeze
+
+   ========  ===========================  ================================================
+   Commit    Reason                       Change
+   ========  ===========================  ================================================
+   f811bb4   Setup at SS missed by        The picked slot's VA, context and size are
+             11.1 ps after routing (run   registered in cycle 3 with ``cache_pick``, so
+             clean-2), from               the four bucket compares of cycle 4 start from
+             ``u_walker.cache_pick`` to   flops and not from a six-way select. A free
+             ``fill_va`` and              fill entry loads from its slot every cycle, so
+             ``fill_ctx``: the operand    its load enable is the registered busy flag and
+             select, four compares,       not the walk end. Lookup latency, walk interval
+             walk end and a load enable   and port behaviour are unchanged. Two RTL
+             of about 90 flops a slot     assertions state that the registered operands
+                                          equal the picked slot's and that a busy fill
+                                          entry does not change.
+   ========  ===========================  ================================================
 
 .. table:: Outline at RTL freeze
 
@@ -1170,6 +1228,14 @@ an M6 shape across its direction (0.522 um). The M6 and M7 pieces of the via sta
 only on M7 tracks that are not reserved. M6 and M7 carry no straps, so their
 tracks stay free for the long buses.
 
+The M5 straps take 17.9% of the M5 tracks, since a 0.12 um strap needs 72 nm of spacing on
+each side. On the routed block of run clean-2 the routing used 8.9% of the free M5 tracks
+and 10.4% of the free M6 tracks, with no global route overflow on any layer, and the nets
+of the 20 worst setup paths that use M5 or M6 were within 1.03 times their pin spread,
+except one of 1.28 times (about 3 ps). The grid therefore stays as it is. A strap pitch of
+5.376 um would return tracks that no route needs, and would leave fewer than three straps
+of each rail over the register files.
+
 15.2 Macro Power
 ~~~~~~~~~~~~~~~~
 
@@ -1268,7 +1334,7 @@ Interface, apart from the RTL, and checks every port against a reference model. 
    ``test=bist``           BIST from ``bist_start``, from BIST_CTRL and from both at once, with
                            six walks in flight, every miss getting one done event, lookups right
                            after ``bist_done``, the result registers. Prints
-                           ``FIGURE bist_cycles``.
+                           ``FIGURE bist_cycles``, which must be 2,569 (section 10.3).
    ``test=demap``          Page and context demaps at each cycle from 4 before to 4 after a
                            matching hit, lookups after demap acceptance, walk cancel and the
                            walk cache flush.
@@ -1292,10 +1358,59 @@ Interface, apart from the RTL, and checks every port against a reference model. 
                            each miss one page twice, one page unmapped, in every miss queue
                            position, and each pair must end with its own page's result.
    ``test=random``         Constrained random traffic on every port against the reference model.
-   ``test=bist_fault``     One stuck cell in every macro model, turned on by plusargs. Two BIST
-                           runs, from BIST_CTRL and from ``bist_start``, must both report all
-                           17 macros in BIST_FAIL.
+   ``test=bist_fault``     Faults planted by ``+stuck_cells`` in six macros (table below). Runs
+                           from BIST_CTRL and from ``bist_start`` must each report exactly
+                           those macros in BIST_FAIL, within 20,000 cycles. The second starts
+                           with hits streaming on both ports, is timed against section 10.3,
+                           and gets a second start in its last element. Lookups fault until
+                           the table configuration is written again and translate after it.
+                           ``+macro_clock_check`` fails every macro clock edge without an
+                           access.
    ======================  ====================================================================
+
+The macro simulation models take two plusargs for the testbench alone, which change
+nothing else. ``+stuck_cells=PATH:WORD:BIT:VALUE[:HOLD_NS],...`` makes one bit of the
+macro whose instance path ends in ``PATH`` read as ``VALUE``, and with ``HOLD_NS`` only
+once its word has gone that long without a write. The paths are those of the netlist as
+well as the RTL, so the run is the same on both. ``+macro_clock_check`` reports an error
+for every macro clock edge without an enable, which would mean a clock gate open in an
+idle cycle. The ``test=bist_fault`` run plants the following faults. Every planted word
+lies in TLB set 0, in rows of thread 0 or in reserved entry bits, which the run's traffic
+never uses.
+
+.. table:: Faults of the bist_fault run
+
+   ==========================  ====  ===  =====  ====================================  =========
+   Macro                       Word  Bit  Value  Fault                                 BIST_FAIL
+   ==========================  ====  ===  =====  ====================================  =========
+   DTLB tag, way 1             0     5    1      Stuck                                 bit 1
+   DTLB data, way 2            0     0    1      Once a 0 has been held for 500 ns     bit 6
+   ITLB data, way 1            0     20   0      Stuck                                 bit 11
+   Walk cache, high half       7     110  1      Stuck (reserved bit of entry 2)       bit 13
+   Miss queue store, low half  0     3    0      Stuck                                 bit 14
+   Table configuration store   0     40   1      Stuck                                 bit 16
+   ==========================  ====  ===  =====  ====================================  =========
+
+BIST_FAIL must read 0x00016842 after each run. The fault in the DTLB data macro is found
+only by the reads of element M3, 509 cycles after M2 wrote the 0, and would be missed by a
+march with inverted data, whose 0s are held for at most 255 cycles. Every planted word is
+read for the last time early in M5 of the second background, at least 50 cycles before
+the second start, so a start that cleared the fail flags would leave BIST_FAIL empty.
+
+Some faults of the BIST logic change nothing at the ports while every macro is sound, and
+only this run shows them: a second start that clears the fail flags, march data inverted
+in both the write and the compare, a drain that counts from 2 instead of 0, and a macro
+clock gate that is held open. Each makes the run fail, by BIST_FAIL, by the cycle count
+or by ``+macro_clock_check``.
+
+One change is equivalent and has no failing run. With the walker's table read request
+(``cfg_rd_valid``) held high, the table store is read in every cycle that the AHB side
+leaves free, and not only when a slot is granted or a walk moves to its next page size.
+The walker uses the read word and enable only in the cycle after a grant or move, and the
+read in the cycle of the grant has the same index either way, since the index does not
+depend on the request. An AHB read has priority over the walker and takes its data in the
+cycle after its own read, before a later read changes it. The extra reads therefore
+change no output, only the read power of the store.
 
 Sign-off reads the printed figures as ``bench_walk_interval_cycles``,
 ``bench_lookup_latency_cycles`` and ``bench_bist_cycles`` and holds them to the goals of

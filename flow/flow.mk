@@ -127,7 +127,7 @@ views: final
 # a second design. The manifest comes last, once every view is written and the
 # abstract has passed its check.
 $(VIEWS_MANIFEST): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.spef \
-                   flow/views.tcl flow/abstract.tcl flow/scan_description.tcl flow/views_compare.tcl scripts/check_floorplan.py
+                   flow/views.tcl flow/views_sdc.tcl flow/abstract.tcl flow/scan_description.tcl flow/views_compare.tcl scripts/check_floorplan.py
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/frevo_mmu.gds
@@ -135,6 +135,11 @@ $(VIEWS_MANIFEST): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLO
 	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/frevo_mmu.sdc
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/frevo_mmu.spef
 	cp -r constraints $(VIEWS)/
+	for mode in func mbist shift; do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(VIEWS) $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode; \
+	  test -s $(VIEWS)/frevo_mmu_$$mode.sdc || exit 1; \
+	done
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS)/frevo_mmu_model.sdc
 	for corner in WC BC; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ORFS_CORNERS) run \

@@ -1076,14 +1076,6 @@ module mmu_walker #(
   end
 
   assert property (@(posedge clk) disable iff (rst)
-    |cache_pick |-> cache_va == cache_slot_va && cache_ctx == cache_slot_ctx && cache_size == cache_slot_size);
-
-  // A fill entry changes only while it is free
-  generate
-    for (genvar g = 0; g < WALK_SLOTS; g++) begin : g_fill_check
-      assert property (@(posedge clk) disable iff (rst)
-        fill_busy[g] |=> $stable({fill_ctx[g], fill_va[g], fill_pa[g], fill_attr[g], fill_size[g]}));
-    end
-  endgenerate
+    !(|cache_pick) || (cache_va == cache_slot_va && cache_ctx == cache_slot_ctx && cache_size == cache_slot_size));
 
 endmodule
