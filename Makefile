@@ -7,7 +7,9 @@ BUILD   := build
 CONFIG  := signoff/frevo_mmu.toml
 THREADS ?= 4
 
-.PHONY: all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case mbist-sdc-case model signoff signoff-command signoff-scripts bist-log clean
+PYTHON_EXE ?= python3
+
+.PHONY: handoff-figures all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case mbist-sdc-case model signoff signoff-command signoff-scripts bist-log clean
 
 all: place
 
@@ -93,14 +95,27 @@ clean:
 FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(BUILD)/final/frevo_mmu.v
 
-signoff: signoff-command signoff-scripts views bist-log route-report
+signoff: signoff-command signoff-scripts views bist-log route-report group-report congestion-report check-abstract-case handoff-figures
 
-# The BIST run of the final netlist, from the sign-off command's gate simulation
-BIST_LOG = $(BUILD)/signoff/frevo_mmu/gatesim/final/run.test=bist.ones.log
+# Figures of the Integration Notes, printed from this build. A figure that
+# cannot be found fails the target.
+handoff-figures: signoff-command bist-log route-report group-report
+	$(PYTHON_EXE) scripts/handoff_figures.py --run "$(notdir $(CURDIR))" $(BUILD) > $(BUILD)/handoff_figures.txt; \
+	  status=$$?; cat $(BUILD)/handoff_figures.txt; exit $$status
+
+# The BIST runs of the final netlist, fault-free and with planted faults, from
+# the sign-off command's gate simulation
+BIST_LOG       = $(BUILD)/signoff/frevo_mmu/gatesim/final/run.test=bist.ones.log
+BIST_FAULT_LOG = $(firstword $(wildcard $(BUILD)/signoff/frevo_mmu/gatesim/final/run.test=bist_fault*.ones.log))
 
 bist-log: views
 	grep -q "^BENCH PASS" "$(BIST_LOG)"
+	grep -q "^BENCH PASS" "$(BIST_FAULT_LOG)"
 	cp "$(BIST_LOG)" $(VIEWS)/frevo_mmu_bist_final.log
+	cp "$(BIST_FAULT_LOG)" $(VIEWS)/frevo_mmu_bist_fault_final.log
+	cd $(VIEWS) && for view in frevo_mmu_bist_final.log frevo_mmu_bist_fault_final.log; do \
+	  printf '%-40s %10d  %s\n' "$$view" $$(stat -c %s "$$view") $$(sha256sum "$$view" | cut -d' ' -f1); \
+	done >> manifest.txt
 
 signoff-command: final
 	signoff run $(CONFIG) -j 12 --out $(BUILD)/signoff/frevo_mmu

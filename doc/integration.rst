@@ -8,6 +8,14 @@ outline is fixed at RTL freeze from the measured synthesis area (Frevo-MMU Speci
 section 14.1). These notes give what the chip must provide and respect. The ports and
 registers are specified in the Frevo-MMU Interface.
 
+The figures of the routed block come from run clean-2 and are marked with it. In that run
+the block's sign-off missed setup at SS by 11.1 ps on 12 walker endpoints, so the figures
+show a block that is not yet signed off. The abstract, scan description and timing models
+of run clean-2 were written from its final database before the views held the resolved mode
+constraints and the BIST logs. The figures of the routed block are printed by
+``scripts/handoff_figures.py`` from a build folder, and the release run's figures replace
+those of run clean-2.
+
 1. Clocks
 ---------
 
@@ -25,6 +33,31 @@ The block takes two clocks, which are asynchronous to each other.
    ==========  ==========  ===========================================================
 
 In scan shift both clocks come from the tester at 100 MHz (10 ns) and are timed together.
+
+Each clock pin drives the block's own tree. The chip's tree must balance the block's clock
+pins against its other sinks with the insertion delays below. The tree path is the one that
+the timing models carry (``min_clock_tree_path`` and ``max_clock_tree_path``, without the
+port's driver and derates). The register arrival is that of sign-off in ``func``, from the
+clock edge at the driver of the clock port, and the port budgets of section 3 count from its
+mean. The skew is the spread of the register arrival.
+
+.. table:: Insertion delay and skew (run clean-2)
+
+   ========  ======  ==========  ==========  ========  ========  ========  ========
+   Clock     Corner  Tree path   Tree path   Register  Register  Register  Register
+                     min (ps)    max (ps)    min (ps)  mean      max (ps)  skew
+                                                       (ps)                (ps)
+   ========  ======  ==========  ==========  ========  ========  ========  ========
+   ``clk``   SS      225.4       308.3       246.8     264.8     284.4     37.6
+   ``clk``   FF      140.8       186.2       149.9     165.9     180.4     30.5
+   ``hclk``  SS      64.7        74.5        78.2      80.7      86.9      8.7
+   ``hclk``  FF      40.0        46.4        46.2      48.3      51.2      5.0
+   ========  ======  ==========  ==========  ========  ========  ========  ========
+
+The latest clock pins of ``clk`` are those of the macros, which the tree clocks after the
+median flip-flop (Frevo-MMU Specification, section 2.1). In the routed report they arrive at
+up to 341.8 ps at SS and 202.6 ps at FF, so the tree path's maximum lies above the latest
+register. The port registers of the block lie within 16.8 ps of the mean arrival.
 
 2. Resets
 ---------
@@ -49,13 +82,48 @@ An ``hresetn`` that asserts asynchronously can make the slave's flip-flops metas
 so it must come from a synchronizer on ``hclk`` like its release. With ``test_mode`` high
 the block takes its core reset straight from ``rst_n``.
 
+The reset paths were timed as follows in ``func``. The ``rst_n`` figure comes from the group
+report, and the ``hresetn`` figures from sign-off.
+
+.. table:: Reset timing (run clean-2)
+
+   ============  ==================================  ===============  ===============
+   Port          Constraint                          Setup slack at   Hold slack at
+                                                     SS (ps)          FF (ps)
+   ============  ==================================  ===============  ===============
+   ``rst_n``     At most 1250 ps, no hold check      772.9            Not checked
+   ``hresetn``   Input delay 900 ps on ``hclk``      551.5            19.3
+   ============  ==================================  ===============  ===============
+
 3. Port Budgets
 ---------------
 
+3.1 Pins
+~~~~~~~~
+
+The block is 216.432 um wide and 136.890 um tall. Its signal pins are placed by edge as
+follows in the LEF abstract. The span is that of the pin centres along the edge, measured
+from the block's south-west corner, and no two pin centres on an edge are closer than
+0.096 um.
+
+.. table:: Pins by edge (run clean-2)
+
+   ========  ===============================================  =====  =====  ======================
+   Edge      Ports                                            Pins   Layer  Span (um)
+   ========  ===============================================  =====  =====  ======================
+   North     ``if_*``                                         128    M5     x 75.468 to 169.356
+   West      ``ls_*``, ``clk``, ``rst_n``                     184    M4     y 63.564 to 134.412
+   South     ``l2_*``                                         178    M5     x 2.892 to 164.844
+   East      ``hclk``, ``hresetn``, AHB-Lite, ``scan_*``,     124    M4     y 0.780 to 127.308
+             ``test_mode``, ``bist_*``
+   ========  ===============================================  =====  =====  ======================
+
+3.2 Budgets
+~~~~~~~~~~~
+
 Every port except the clocks and resets is registered at the block boundary. The budgets
-are input and output delays against the mean clock arrival at the block's port registers,
-which the Liberty timing model gives. They are as follows in the ``func`` and ``mbist``
-modes.
+are input and output delays against the mean clock arrival at the block's port registers
+(section 1). They are as follows in the ``func`` and ``mbist`` modes.
 
 .. table:: Port budgets
 
@@ -74,28 +142,193 @@ shift clock. ``rst_n`` enters only the reset synchronizer and is bounded to one 
 period (1.25 ns). In every mode each input is driven by ``BUFx4_ASAP7_75t_L`` and each
 output drives 10 fF. The chip must hold its side of every port to these figures.
 
-``clk`` and ``rst_n`` enter on the west edge, and ``hclk`` and ``hresetn`` on the east
-edge. The other pins are on the edges named above.
+3.3 Use of the Budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The time inside the block is the period less the budget (Frevo-MMU Specification, section
+12.3). The block uses that time less its worst setup slack at SS, taken over ``func`` and
+``mbist``. The slacks come from the group report on the final database, which times every
+path that starts or ends at the ports of an edge. All figures are in ps.
+
+.. table:: Use of the port budgets at SS (run clean-2)
+
+   ========  ========  ======  ======  ======  ======  ======  ======  ======  ======
+   Edge      Clock     In      In      In      In      Out     Out     Out     Out
+                       budget  inside  slack   used    budget  inside  slack   used
+   ========  ========  ======  ======  ======  ======  ======  ======  ======  ======
+   North     ``clk``   450     800     502.5   297.5   500     750     513.0   237.0
+   West      ``clk``   500     750     398.8   351.2   550     700     397.4   302.6
+   South     ``clk``   650     600     57.0    543.0   650     600     297.7   302.3
+   AHB       ``hclk``  900     1100    550.4   549.6   900     1100    913.6   186.4
+   Test      ``clk``   900     350     91.1    258.9   900     350     72.6    277.4
+   ========  ========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The south inputs leave the least slack, 57.0 ps from ``l2_req_ready`` into the walk slot
+state. Sign-off, with its own extraction, gives output slacks up to 6.0 ps lower than these
+(66.6 ps on ``bist_done`` the least).
+
+Hold is checked at FF against a minimum delay of zero outside the block. The worst hold
+slack at the ports is as follows.
+
+.. table:: Hold slack at the ports at FF (run clean-2)
+
+   ========  ==========  ===========
+   Edge      Input (ps)  Output (ps)
+   ========  ==========  ===========
+   North     13.7        43.3
+   West      13.4        49.9
+   South     13.9        67.5
+   AHB       8.2         50.5
+   Test      14.0        41.3
+   ========  ==========  ===========
 
 4. Routing and Supplies
 -----------------------
 
+4.1 Reserved M7 Tracks
+~~~~~~~~~~~~~~~~~~~~~~
+
 The block routes its signals on M1 to M7. Every third M7 track over the whole block is left
-free for the core's load-store-to-L2 buses. In the LEF abstract, the block's M7 obstruction
-covers the other tracks and leaves the reserved ones open, so the chip's router can cross
-the block on them. No other layer below M8 may be used over the block.
+free for the core's load-store-to-L2 buses, starting with the first track of the block's M7
+grid. In the LEF abstract the M7 obstruction covers the rest of the layer and leaves each
+reserved track open over the full height of the block, so the chip's router can cross the
+block on them. The pattern is as follows.
 
-M8 and M9 carry only power. The supply pins are the block's M9 straps of ``VDD`` and
-``VSS``, vertical, 1.6 um wide, at a pitch of 9 um for each rail. The chip's grid must
-connect every M9 strap of each rail.
+.. table:: Reserved M7 tracks (run clean-2)
 
-The block's static IR drop of at most 3% of the supply on each rail is measured with every
-M9 strap held at the supply along its whole length. Whatever the chip's grid drops down to
-the block's M9 straps, and along them, adds to the block's drop and belongs to the chip's
-share of the limit. The block's macros draw at most about 80 mW at 800 MHz (Frevo-MMU
-Specification, section 15.2).
+   ==============================================  ==============================
+   Item                                            Value
+   ==============================================  ==============================
+   M7 track grid (vertical)                        x = 0.016 um, pitch 0.064 um,
+                                                   3,382 tracks
+   Reserved tracks                                 x = 0.016 + 0.192 n um,
+                                                   n = 0 to 1127
+   Last reserved track                             x = 216.400 um
+   Open width around each reserved track           0.096 um
+   ==============================================  ==============================
 
-5. L2 Contract
+The open width is the M7 wire width and one spacing on each side. The chip's M7 grid must
+therefore have the same offset (0.016 um from the block's west edge) and pitch for its wires
+to fall on the reserved tracks. M1 to M6 are obstructed over the whole block, and the chip
+may use no layer below M8 over the block except the reserved tracks.
+
+4.2 Supply Pins
+~~~~~~~~~~~~~~~
+
+M8 and M9 carry only power. The supply pins of ``VDD`` and ``VSS`` are the block's M8 and
+M9 straps, placed as follows. Positions are the strap centres from the block's south-west
+corner.
+
+.. table:: Supply straps (run clean-2)
+
+   ========  =====  ==========  ======  =====  ======  ===============  ===================
+   Rail      Layer  Direction   Width   Pitch  Straps  Centres (um)     Extent (um)
+                                (um)    (um)
+   ========  =====  ==========  ======  =====  ======  ===============  ===================
+   ``VDD``   M9     Vertical    1.6     21.6   10      x 15.12 to       y 2.151 to 134.739
+                                                       209.52
+   ``VSS``   M9     Vertical    1.6     21.6   10      x 4.32 to        y 2.151 to 134.739
+                                                       198.72
+   ``VDD``   M8     Horizontal  1.2     4.32   30      y 5.40 to        x 3.316 to 213.100
+                                                       130.68
+   ``VSS``   M8     Horizontal  1.2     4.32   31      y 3.24 to        x 3.124 to 212.908
+                                                       132.84
+   ========  =====  ==========  ======  =====  ======  ===============  ===================
+
+The chip's grid must connect every M9 strap of each rail. The M8 straps are pins as well,
+and the chip's M8 can join them only on the same y positions.
+
+4.3 Supply Current and Drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures the static IR drop with every M9 strap held at the supply along its whole
+length, at the power of the workload run at TT (0.7 V). It gives the following figures.
+
+.. table:: Rail current and drop (run clean-2)
+
+   ========  ============  ===================  ==========  ==========
+   Rail      Current (mA)  Largest strap (mA)   Drop (mV)   Drop (%)
+   ========  ============  ===================  ==========  ==========
+   ``VDD``   115.6         19.66 (x 58.32)      5.65        0.81
+   ``VSS``   115.6         21.16 (x 25.92)      4.84        0.69
+   ========  ============  ===================  ==========  ==========
+
+The block draws 80.9 mW, of which 63.4 mW is the macros'. The current enters through the
+M9 straps as follows, summed over the M8-to-M9 vias under each strap.
+
+.. table:: Current of each M9 strap (run clean-2)
+
+   ======  ===========  =========  ===========  =========
+   Strap   ``VDD`` x    ``VDD``    ``VSS`` x    ``VSS``
+           (um)         (mA)       (um)         (mA)
+   ======  ===========  =========  ===========  =========
+   0       15.12        12.90      4.32         2.48
+   1       36.72        14.68      25.92        21.16
+   2       58.32        19.66      47.52        11.44
+   3       79.92        8.75       69.12        18.15
+   4       101.52       14.70      90.72        8.06
+   5       123.12       8.56       112.32       15.19
+   6       144.72       14.70      133.92       8.62
+   7       166.32       11.79      155.52       14.74
+   8       187.92       7.38       177.12       11.15
+   9       209.52       2.47       198.72       4.60
+   ======  ===========  =========  ===========  =========
+
+The limit of 3% of the supply (21 mV) holds for the block and the chip together. Whatever
+the chip's grid drops down to the block's M9 straps, and along them, adds to the block's
+drop and belongs to the chip's share of the limit. At the figures above, the chip's grid
+may drop at most 15.3 mV on ``VDD`` and 16.1 mV on ``VSS`` to the block's straps. The
+block's macros draw at most about 80 mW at 800 MHz (Frevo-MMU Specification, section
+15.2), which is above the 63.4 mW of the workload run.
+
+5. Timing Models
+----------------
+
+The Liberty timing models are ``frevo_mmu_WC.lib`` (SS, 0.63 V, 100 C) and
+``frevo_mmu_BC.lib`` (FF). Each was written with only its own corner loaded. Their arcs
+start at the block's clock pins and already contain the block's own tree, so the chip must
+time them with propagated clocks. The arrival of the chip's tree at the block's clock pins
+then counts, and the block's insertion delay is not added again.
+
+The models' setup, hold and clock-to-output arcs leave out the 5% derate on cells and nets
+under which the block signs off, and the 10% on the macros. The views comparison times each
+model against the routed block at its corner, with the ports at zero delay from the clock
+edge and no uncertainty, and finds the models optimistic by as much as follows.
+
+.. table:: Models against the routed block (run clean-2)
+
+   ======  ===================  ==================  ============
+   Corner  Setup and hold (ps)  Clock to output     Largest (ps)
+                                (ps)
+   ======  ===================  ==================  ============
+   SS      23.8                 18.3                23.8
+   FF      13.5                 8.5                 13.5
+   ======  ===================  ==================  ============
+
+The chip must keep that margin on every path to and from the block, on top of its own
+uncertainty, so 24 ps at SS and 14 ps at FF.
+
+The SRAM and register file macros have only a typical timing view. The block signs off with
+a 10% derate on them at every corner, and the following figures rest on those views. They
+are estimates, and they are the block's own margins rather than figures at its ports.
+
+.. table:: Figures that rest on the typical macro views (run clean-2)
+
+   ===================================  ======  ===========  ===========================
+   Figure                               Corner  Value        Where
+   ===================================  ======  ===========  ===========================
+   Worst macro read setup slack         SS      26.6 ps      Walk cache, high half
+   Worst macro write setup slack        SS      159.9 ps     Walk cache, high half
+   Worst macro read hold slack          FF      177.8 ps     Table store
+   Worst macro write hold slack         FF      7.6 ps       ITLB tag, way 1
+   Macro power in the rail current      TT      63.4 mW      All 17 macros
+   ===================================  ======  ===========  ===========================
+
+The macro power is the Liberty's clock-pin power and leakage plus the specification's
+estimate for each macro (Frevo-MMU Specification, section 15.2). The kit has no layout for
+the macros, so each stands in the GDS as an empty cell named after its master.
+
+6. L2 Contract
 --------------
 
 The L2 port reads 64-byte page table buckets and never writes memory. The L2 must keep the
@@ -113,7 +346,7 @@ returns the last beat of a line 24 cycles after accepting the request. The inter
 by one sixth of a cycle for every cycle that the L2 takes beyond that, and an L2 slower
 than 27 cycles misses the goal of 5.5 cycles (Frevo-MMU Specification, section 13).
 
-6. Software Contract
+7. Software Contract
 --------------------
 
 The block's behaviour depends on the following rules for the software that manages it.
@@ -127,7 +360,7 @@ The block's behaviour depends on the following rules for the software that manag
 - A translation that is changed or removed in memory must be demapped, by page or by
   context, before the change is relied on.
 
-7. Scan
+8. Scan
 -------
 
 The block has 16 scan chains, inserted by the flow and balanced within 10 flip-flops. They
@@ -147,18 +380,41 @@ shifting.
    ===============  ===================================================================
 
 Shift runs at 100 MHz with both clocks. A chain that passes from ``hclk`` flip-flops to
-``clk`` flip-flops does so through a lockup latch. The SRAM macros are not in the chains
-and are tested by BIST, and their contents are not kept through a scan test. In
-functional operation ``scan_en`` and ``test_mode`` must be held low.
+``clk`` flip-flops does so through a lockup latch, which takes no shift cycle. The SRAM
+macros are not in the chains and are tested by BIST, and their contents are not kept
+through a scan test. In functional operation ``scan_en`` and ``test_mode`` must be held
+low.
 
-8. BIST
+The scan description ``frevo_mmu_scan.txt`` lists every chain in shift order with the
+clock and polarity of each flip-flop. A chain marked inverting returns at ``scan_out`` the
+complement of the bits shifted in at ``scan_in``. The chains are as follows.
+
+.. table:: Scan chains (run clean-2)
+
+   ================  ===========  =============  ===========  ===========
+   Chains            Flip-flops   Lockup         ``hclk``     Inverting
+                                  latches        flip-flops
+   ================  ===========  =============  ===========  ===========
+   0                 478          0              0            No
+   1 to 5, 10 to 15  479          0              0            Yes
+   6                 479          2              1            Yes
+   7                 479          2              21           Yes
+   8                 478          2              81           No
+   9                 479          2              59           Yes
+   ================  ===========  =============  ===========  ===========
+
+The chains hold 7,662 flip-flops and 8 lockup latches, so one load or unload takes 479
+shift cycles.
+
+9. BIST
 -------
 
 A BIST run tests all 17 macros with March C- on the core clock. It is started by a rising
 edge of ``bist_start`` from the core's test controller, or by writing 1 to bit 0 of
 BIST_CTRL over AHB. The block first finishes its traffic, so lookups and demaps see ready
-low until the run ends. A run on an idle block takes about 2,600 cycles (Frevo-MMU
-Specification, section 10.3).
+low until the run ends. A run on an idle block takes 2,569 cycles in the gate simulation
+of the final netlist (run clean-2), against the limit of 20,000. All four runs of that
+simulation, from three random initial states and from all ones, passed.
 
 The run ends with ``bist_done`` high. BIST_CTRL then reads DONE (bit 1) and FAIL (bit 2),
 and BIST_FAIL holds one bit for each macro that failed, numbered as the Frevo-MMU
@@ -166,30 +422,44 @@ Interface, section 7.1, gives. A run overwrites every macro and leaves every tab
 disabled, so the table configuration must be written again before lookups can be
 translated.
 
-9. Hand-off Views
------------------
+10. Hand-off Views
+------------------
 
-The hand-off views are built from a checkout by the following make targets.
+The hand-off views are built from a checkout into ``build/views/`` as follows. ``make
+views`` writes all of them except the BIST run logs, which ``make signoff`` adds from the
+sign-off command's gate simulation.
 
 .. table:: Hand-off views
 
-   =========================  ===================================================  ==============
-   View                       Contents                                             Target
-   =========================  ===================================================  ==============
-   GDS                        Routed layout of the block                           ``make views``
-   LEF abstract               Outline, pins, supply straps, obstructions, with     ``make views``
-                              every third M7 track left open
-   Liberty timing model       One for SS and one for FF, each written in a         ``make views``
-                              session with only its corner loaded
-   Netlist                    Final Verilog netlist, scan chains included          ``make views``
-   SPEF                       Parasitics of the routed block, one extraction       ``make views``
-                              for both corners
-   SDC                        The flow's final constraints, and the block          ``make views``
-                              constraints for ``func``, ``mbist`` and ``shift``
-                              under ``constraints/``, read from the views folder
-   BIST run log               The BIST run on the final netlist, from the          ``make signoff``
-                              sign-off command's gate simulation
-   =========================  ===================================================  ==============
+   ==========================  ==================================  ========================================
+   View                        File                                Contents
+   ==========================  ==================================  ========================================
+   GDS                         ``frevo_mmu.gds``                   Routed layout of the block
+   LEF abstract                ``frevo_mmu.lef``                   Outline, signal pins, M8 and M9 supply
+                                                                   straps as pins, M1 to M6 obstructed, M7
+                                                                   obstructed except the reserved tracks
+   Liberty timing models       ``frevo_mmu_WC.lib``,               One for SS and one for FF (section 5)
+                               ``frevo_mmu_BC.lib``
+   Netlist                     ``frevo_mmu.v``                     Final Verilog netlist, scan chains
+                                                                   included
+   SPEF                        ``frevo_mmu.spef``                  Parasitics of the routed block. The kit
+                                                                   has one extraction rule set, so one
+                                                                   file serves both corners.
+   Mode constraints            ``frevo_mmu_func.sdc``,             Constraints of each mode with every
+                               ``frevo_mmu_mbist.sdc``,            budget's reference register resolved to
+                               ``frevo_mmu_shift.sdc``             its clock pin, for the chip to read
+   Final and model             ``frevo_mmu.sdc``,                  The flow's final constraints, and those
+   constraints                 ``frevo_mmu_model.sdc``             the models were written from (without
+                                                                   ``set_driving_cell``)
+   Constraint sources          ``constraints/``                    The block's own mode files
+   Scan description            ``frevo_mmu_scan.txt``              Chains in shift order (section 8)
+   BIST run logs               ``frevo_mmu_bist_final.log``,       BIST on the final netlist, fault-free
+                               ``frevo_mmu_bist_fault_final.log``  and with faults planted in every macro
+                                                                   kind
+   Manifest                    ``manifest.txt``                    Every view with its size in bytes and
+                                                                   its SHA-256
+   ==========================  ==================================  ========================================
 
-Every view is written to ``build/views/``. The kit has no layout for the SRAM macros, so
-each macro stands in the GDS as an empty cell named after its master.
+The block's own mode files place the port budgets through a helper that only the sign-off
+installation has, so the chip must read the resolved mode constraints instead. The views
+of run clean-2 lack the resolved mode constraints and the BIST run logs.
