@@ -256,16 +256,35 @@ foreach name [concat $added $moved] {
     }
 }
 
-# Edits on a net can remove its wire before this point, so every changed
-# net that was routed counts.
-set destroyed 0
-foreach name [dict keys $dirty] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# ECO_ROUTE = keep routes only the changed nets. On the hold repair of
+# clean-3 (21 cells) the router then stopped twice on DRT-1231 and left 248
+# markers between kept and new wires after 64 iterations, so the default
+# (full) removes every signal wire and routes the block again along the
+# updated guides.
+if {[env_var_equals ECO_ROUTE keep]} {
+    # Edits on a net can remove its wire before this point, so every changed
+    # net that was routed counts.
+    set destroyed 0
+    foreach name [dict keys $dirty] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        if {[dict exists $wired_before $name]} {
+            incr destroyed
+        }
     }
-    if {[dict exists $wired_before $name]} {
-        incr destroyed
+} else {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
 }
 utl::report "ECO cells: [llength $added] added, [llength $resized] resized,\
@@ -364,6 +383,9 @@ dict for {name data} [eco_wires $block] {
 }
 utl::report "ECO route: $markers markers,\
     $altered of [dict size $kept_wires] kept wires changed by the router"
+if {$markers > 0} {
+    error "ECO: the detailed router left $markers markers"
+}
 
 # ---------------------------------------------------------------------------
 # Fill

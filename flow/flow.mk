@@ -70,11 +70,13 @@ route: cts
 # Repair on the routed and extracted database. Its result replaces the
 # routing stage's database, from which the final stage starts. The block is
 # extracted in a session of its own, since extraction rewrites the wires.
-# ECO_EDITS_TCL names a file of later edits, and ECO_REPAIR = 0 leaves the
-# repair out for a metal-only change.
+# ECO_EDITS_TCL names a file of later edits, ECO_REPAIR = 0 leaves the
+# repair out for a metal-only change, and ECO_ROUTE = keep keeps the wires of
+# untouched nets.
 ECO_ODB        = $(FLOW_RESULTS)/5_4_eco.odb
 ECO_EDITS_TCL ?=
 ECO_REPAIR    ?= 1
+ECO_ROUTE     ?= full
 
 eco: route
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ODB)
@@ -82,7 +84,7 @@ eco: route
 $(ECO_ODB): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl $(ECO_EDITS_TCL)
 	ECO_EXTRACT_ONLY=1 \
 	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=10 ECO_REPAIR=$(ECO_REPAIR) \
+	ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=10 ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=$(ECO_ROUTE) \
 	  ECO_EDITS_TCL=$(abspath $(ECO_EDITS_TCL)) \
 	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $@ $(FLOW_RESULTS)/5_route.odb
