@@ -8,13 +8,10 @@ outline is fixed at RTL freeze from the measured synthesis area (Frevo-MMU Speci
 section 14.1). These notes give what the chip must provide and respect. The ports and
 registers are specified in the Frevo-MMU Interface.
 
-The figures of the routed block come from run clean-2 and are marked with it. In that run
-the block's sign-off missed setup at SS by 11.1 ps on 12 walker endpoints, so the figures
-show a block that is not yet signed off. The abstract, scan description and timing models
-of run clean-2 were written from its final database before the views held the resolved mode
-constraints and the BIST logs. The figures of the routed block are printed by
-``scripts/handoff_figures.py`` from a build folder, and the release run's figures replace
-those of run clean-2.
+The figures of the routed block come from run clean-3, the release build, and are marked
+with it. They are printed by ``scripts/handoff_figures.py`` from the build folder of that
+run and its sign-off record. The sign-off of run clean-3 is described in its run record.
+The release record gives the sign-off verdict of this build.
 
 1. Clocks
 ---------
@@ -41,23 +38,22 @@ port's driver and derates). The register arrival is that of sign-off in ``func``
 clock edge at the driver of the clock port, and the port budgets of section 3 count from its
 mean. The skew is the spread of the register arrival.
 
-.. table:: Insertion delay and skew (run clean-2)
+.. table:: Insertion delay and skew (run clean-3)
 
    ========  ======  ==========  ==========  ========  ========  ========  ========
    Clock     Corner  Tree path   Tree path   Register  Register  Register  Register
                      min (ps)    max (ps)    min (ps)  mean      max (ps)  skew
                                                        (ps)                (ps)
    ========  ======  ==========  ==========  ========  ========  ========  ========
-   ``clk``   SS      225.4       308.3       246.8     264.8     284.4     37.6
-   ``clk``   FF      140.8       186.2       149.9     165.9     180.4     30.5
-   ``hclk``  SS      64.7        74.5        78.2      80.7      86.9      8.7
-   ``hclk``  FF      40.0        46.4        46.2      48.3      51.2      5.0
+   ``clk``   SS      241.8       292.7       263.7     280.7     304.5     40.9
+   ``clk``   FF      156.5       191.5       165.9     178.9     194.5     28.6
+   ``hclk``  SS      66.4        83.5        79.0      85.4      93.0      14.0
+   ``hclk``  FF      40.2        55.6        46.1      53.2      58.3      12.3
    ========  ======  ==========  ==========  ========  ========  ========  ========
 
-The latest clock pins of ``clk`` are those of the macros, which the tree clocks after the
-median flip-flop (Frevo-MMU Specification, section 2.1). In the routed report they arrive at
-up to 341.8 ps at SS and 202.6 ps at FF, so the tree path's maximum lies above the latest
-register. The port registers of the block lie within 16.8 ps of the mean arrival.
+The routed report, which includes the macros, gives the latest clock pins of ``clk`` at
+325.1 ps at SS and 208.2 ps at FF. The port registers of the block have a skew of 22.1 ps in
+sign-off.
 
 2. Resets
 ---------
@@ -85,14 +81,14 @@ the block takes its core reset straight from ``rst_n``.
 The reset paths were timed as follows in ``func``. The ``rst_n`` figure comes from the group
 report, and the ``hresetn`` figures from sign-off.
 
-.. table:: Reset timing (run clean-2)
+.. table:: Reset timing (run clean-3)
 
    ============  ==================================  ===============  ===============
    Port          Constraint                          Setup slack at   Hold slack at
                                                      SS (ps)          FF (ps)
    ============  ==================================  ===============  ===============
-   ``rst_n``     At most 1250 ps, no hold check      772.9            Not checked
-   ``hresetn``   Input delay 900 ps on ``hclk``      551.5            19.3
+   ``rst_n``     At most 1250 ps, no hold check      805.7            Not checked
+   ``hresetn``   Input delay 900 ps on ``hclk``      568.9            21.8
    ============  ==================================  ===============  ===============
 
 3. Port Budgets
@@ -106,15 +102,15 @@ follows in the LEF abstract. The span is that of the pin centres along the edge,
 from the block's south-west corner, and no two pin centres on an edge are closer than
 0.096 um.
 
-.. table:: Pins by edge (run clean-2)
+.. table:: Pins by edge (run clean-3)
 
    ========  ===============================================  =====  =====  ======================
    Edge      Ports                                            Pins   Layer  Span (um)
    ========  ===============================================  =====  =====  ======================
-   North     ``if_*``                                         128    M5     x 75.468 to 169.356
-   West      ``ls_*``, ``clk``, ``rst_n``                     184    M4     y 63.564 to 134.412
-   South     ``l2_*``                                         178    M5     x 2.892 to 164.844
-   East      ``hclk``, ``hresetn``, AHB-Lite, ``scan_*``,     124    M4     y 0.780 to 127.308
+   North     ``if_*``                                         128    M5     x 72.588 to 176.844
+   West      ``ls_*``, ``clk``, ``rst_n``                     184    M4     y 44.556 to 133.932
+   South     ``l2_*``                                         178    M5     x 3.660 to 167.052
+   East      ``hclk``, ``hresetn``, AHB-Lite, ``scan_*``,     124    M4     y 0.780 to 125.004
              ``test_mode``, ``bist_*``
    ========  ===============================================  =====  =====  ======================
 
@@ -150,36 +146,36 @@ The time inside the block is the period less the budget (Frevo-MMU Specification
 ``mbist``. The slacks come from the group report on the final database, which times every
 path that starts or ends at the ports of an edge. All figures are in ps.
 
-.. table:: Use of the port budgets at SS (run clean-2)
+.. table:: Use of the port budgets at SS (run clean-3)
 
    ========  ========  ======  ======  ======  ======  ======  ======  ======  ======
    Edge      Clock     In      In      In      In      Out     Out     Out     Out
                        budget  inside  slack   used    budget  inside  slack   used
    ========  ========  ======  ======  ======  ======  ======  ======  ======  ======
-   North     ``clk``   450     800     502.5   297.5   500     750     513.0   237.0
-   West      ``clk``   500     750     398.8   351.2   550     700     397.4   302.6
-   South     ``clk``   650     600     57.0    543.0   650     600     297.7   302.3
-   AHB       ``hclk``  900     1100    550.4   549.6   900     1100    913.6   186.4
-   Test      ``clk``   900     350     91.1    258.9   900     350     72.6    277.4
+   North     ``clk``   450     800     493.1   306.9   500     750     475.7   274.3
+   West      ``clk``   500     750     415.2   334.8   550     700     409.1   290.9
+   South     ``clk``   650     600     44.7    555.3   650     600     259.2   340.8
+   AHB       ``hclk``  900     1100    564.2   535.8   900     1100    911.5   188.5
+   Test      ``clk``   900     350     84.8    265.2   900     350     119.3   230.7
    ========  ========  ======  ======  ======  ======  ======  ======  ======  ======
 
-The south inputs leave the least slack, 57.0 ps from ``l2_req_ready`` into the walk slot
-state. Sign-off, with its own extraction, gives output slacks up to 6.0 ps lower than these
-(66.6 ps on ``bist_done`` the least).
+The south inputs leave the least slack, 44.7 ps from ``l2_req_ready`` into the walker's L2
+request address. Sign-off, with its own extraction, gives output slacks up to 7.5 ps lower
+than these (111.8 ps on the test outputs the least).
 
 Hold is checked at FF against a minimum delay of zero outside the block. The worst hold
 slack at the ports is as follows.
 
-.. table:: Hold slack at the ports at FF (run clean-2)
+.. table:: Hold slack at the ports at FF (run clean-3)
 
    ========  ==========  ===========
    Edge      Input (ps)  Output (ps)
    ========  ==========  ===========
-   North     13.7        43.3
-   West      13.4        49.9
-   South     13.9        67.5
-   AHB       8.2         50.5
-   Test      14.0        41.3
+   North     12.8        45.9
+   West      14.4        39.9
+   South     15.0        83.1
+   AHB       6.2         50.3
+   Test      9.7         45.4
    ========  ==========  ===========
 
 4. Routing and Supplies
@@ -194,7 +190,7 @@ grid. In the LEF abstract the M7 obstruction covers the rest of the layer and le
 reserved track open over the full height of the block, so the chip's router can cross the
 block on them. The pattern is as follows.
 
-.. table:: Reserved M7 tracks (run clean-2)
+.. table:: Reserved M7 tracks (run clean-3)
 
    ==============================================  ==============================
    Item                                            Value
@@ -219,7 +215,7 @@ M8 and M9 carry only power. The supply pins of ``VDD`` and ``VSS`` are the block
 M9 straps, placed as follows. Positions are the strap centres from the block's south-west
 corner.
 
-.. table:: Supply straps (run clean-2)
+.. table:: Supply straps (run clean-3)
 
    ========  =====  ==========  ======  =====  ======  ===============  ===================
    Rail      Layer  Direction   Width   Pitch  Straps  Centres (um)     Extent (um)
@@ -244,34 +240,34 @@ and the chip's M8 can join them only on the same y positions.
 Sign-off measures the static IR drop with every M9 strap held at the supply along its whole
 length, at the power of the workload run at TT (0.7 V). It gives the following figures.
 
-.. table:: Rail current and drop (run clean-2)
+.. table:: Rail current and drop (run clean-3)
 
    ========  ============  ===================  ==========  ==========
    Rail      Current (mA)  Largest strap (mA)   Drop (mV)   Drop (%)
    ========  ============  ===================  ==========  ==========
-   ``VDD``   115.6         19.66 (x 58.32)      5.65        0.81
-   ``VSS``   115.6         21.16 (x 25.92)      4.84        0.69
+   ``VDD``   115.8         19.52 (x 58.32)      5.65        0.81
+   ``VSS``   115.8         21.14 (x 25.92)      4.84        0.69
    ========  ============  ===================  ==========  ==========
 
-The block draws 80.9 mW, of which 63.4 mW is the macros'. The current enters through the
+The block draws 81.1 mW, of which 63.4 mW is the macros'. The current enters through the
 M9 straps as follows, summed over the M8-to-M9 vias under each strap.
 
-.. table:: Current of each M9 strap (run clean-2)
+.. table:: Current of each M9 strap (run clean-3)
 
    ======  ===========  =========  ===========  =========
    Strap   ``VDD`` x    ``VDD``    ``VSS`` x    ``VSS``
            (um)         (mA)       (um)         (mA)
    ======  ===========  =========  ===========  =========
-   0       15.12        12.90      4.32         2.48
-   1       36.72        14.68      25.92        21.16
-   2       58.32        19.66      47.52        11.44
-   3       79.92        8.75       69.12        18.15
-   4       101.52       14.70      90.72        8.06
-   5       123.12       8.56       112.32       15.19
-   6       144.72       14.70      133.92       8.62
-   7       166.32       11.79      155.52       14.74
-   8       187.92       7.38       177.12       11.15
-   9       209.52       2.47       198.72       4.60
+   0       15.12        12.81      4.32         2.40
+   1       36.72        14.57      25.92        21.14
+   2       58.32        19.52      47.52        11.28
+   3       79.92        8.64       69.12        17.99
+   4       101.52       14.72      90.72        8.01
+   5       123.12       9.14       112.32       15.53
+   6       144.72       14.89      133.92       8.99
+   7       166.32       11.99      155.52       14.98
+   8       187.92       7.19       177.12       11.15
+   9       209.52       2.33       198.72       4.34
    ======  ===========  =========  ===========  =========
 
 The limit of 3% of the supply (21 mV) holds for the block and the chip together. Whatever
@@ -295,32 +291,32 @@ under which the block signs off, and the 10% on the macros. The views comparison
 model against the routed block at its corner, with the ports at zero delay from the clock
 edge and no uncertainty, and finds the models optimistic by as much as follows.
 
-.. table:: Models against the routed block (run clean-2)
+.. table:: Models against the routed block (run clean-3)
 
    ======  ===================  ==================  ============
    Corner  Setup and hold (ps)  Clock to output     Largest (ps)
                                 (ps)
    ======  ===================  ==================  ============
-   SS      23.8                 18.3                23.8
-   FF      13.5                 8.5                 13.5
+   SS      22.9                 20.3                22.9
+   FF      13.3                 10.5                13.3
    ======  ===================  ==================  ============
 
 The chip must keep that margin on every path to and from the block, on top of its own
-uncertainty, so 24 ps at SS and 14 ps at FF.
+uncertainty, so 23 ps at SS and 14 ps at FF.
 
 The SRAM and register file macros have only a typical timing view. The block signs off with
 a 10% derate on them at every corner, and the following figures rest on those views. They
 are estimates, and they are the block's own margins rather than figures at its ports.
 
-.. table:: Figures that rest on the typical macro views (run clean-2)
+.. table:: Figures that rest on the typical macro views (run clean-3)
 
    ===================================  ======  ===========  ===========================
    Figure                               Corner  Value        Where
    ===================================  ======  ===========  ===========================
-   Worst macro read setup slack         SS      26.6 ps      Walk cache, high half
-   Worst macro write setup slack        SS      159.9 ps     Walk cache, high half
-   Worst macro read hold slack          FF      177.8 ps     Table store
-   Worst macro write hold slack         FF      7.6 ps       ITLB tag, way 1
+   Worst macro read setup slack         SS      143.3 ps     Walk cache, low half
+   Worst macro write setup slack        SS      184.1 ps     Walk cache, high half
+   Worst macro read hold slack          FF      148.3 ps     Table store
+   Worst macro write hold slack         FF      7.3 ps       ITLB tag, way 1
    Macro power in the rail current      TT      63.4 mW      All 17 macros
    ===================================  ======  ===========  ===========================
 
@@ -389,21 +385,23 @@ The scan description ``frevo_mmu_scan.txt`` lists every chain in shift order wit
 clock and polarity of each flip-flop. A chain marked inverting returns at ``scan_out`` the
 complement of the bits shifted in at ``scan_in``. The chains are as follows.
 
-.. table:: Scan chains (run clean-2)
+.. table:: Scan chains (run clean-3)
 
    ================  ===========  =============  ===========  ===========
    Chains            Flip-flops   Lockup         ``hclk``     Inverting
                                   latches        flip-flops
    ================  ===========  =============  ===========  ===========
-   0                 478          0              0            No
-   1 to 5, 10 to 15  479          0              0            Yes
-   6                 479          2              1            Yes
-   7                 479          2              21           Yes
-   8                 478          2              81           No
-   9                 479          2              59           Yes
+   0 to 4, 11 to 14  482          0              0            No
+   5                 483          2              45           Yes
+   6                 482          2              57           No
+   7                 482          2              20           No
+   8                 482          2              19           No
+   9                 482          2              13           No
+   10                483          2              8            Yes
+   15                483          0              0            Yes
    ================  ===========  =============  ===========  ===========
 
-The chains hold 7,662 flip-flops and 8 lockup latches, so one load or unload takes 479
+The chains hold 7,715 flip-flops and 12 lockup latches, so one load or unload takes 483
 shift cycles.
 
 9. BIST
@@ -412,9 +410,9 @@ shift cycles.
 A BIST run tests all 17 macros with March C- on the core clock. It is started by a rising
 edge of ``bist_start`` from the core's test controller, or by writing 1 to bit 0 of
 BIST_CTRL over AHB. The block first finishes its traffic, so lookups and demaps see ready
-low until the run ends. A run on an idle block takes 2,569 cycles in the gate simulation
-of the final netlist (run clean-2), against the limit of 20,000. All four runs of that
-simulation, from three random initial states and from all ones, passed.
+low until the run ends. A run on an idle block takes 2,569 cycles on the RTL testbench
+(run clean-3), against the limit of 20,000. For the gate simulation of the final netlist,
+see the release record.
 
 The run ends with ``bist_done`` high. BIST_CTRL then reads DONE (bit 1) and FAIL (bit 2),
 and BIST_FAIL holds one bit for each macro that failed, numbered as the Frevo-MMU
@@ -462,4 +460,5 @@ sign-off command's gate simulation.
 
 The block's own mode files place the port budgets through a helper that only the sign-off
 installation has, so the chip must read the resolved mode constraints instead. The views
-of run clean-2 lack the resolved mode constraints and the BIST run logs.
+of run clean-3 that were read for these notes hold the resolved mode constraints but not yet
+the BIST run logs, which the final ``make signoff`` adds.

@@ -21,6 +21,10 @@ worst hold slack over the corners repaired.
    eco-1          ECO, stopped     +1.4      0         -3.7       n/a       n/a    52,519   eco-1.rst
    clean-1        make signoff     +2.2      0         +7.5       0         1,083  52,519   clean-1.rst
    clean-2        make signoff     -11.1     -52.9     +7.4       0         0      51,944   clean-2.rst
+   grid-1         reading clean-2  n/a       n/a       n/a        0         n/a    51,944   grid-1.rst
+   route-4        detailed route   +46.4     0         +5.4       0         0      51,120   route-4.rst
+   eco-2          ECO, stopped     +40.0     0         +6.4       0         248    n/a      eco-2.rst
+   clean-3        make signoff     +52.2     0         +5.6       0         0      51,144   clean-3.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
@@ -33,4 +37,7 @@ that it samples, and earlier the detailed router's own markers. signoff-1 ran on
 route-3 database, whose GDS had lost its routing, so its DRC count is not given. eco-1
 gives the figures before its repair. ``signoff.csv`` in this folder is written by
 ``signoff run signoff/frevo_mmu.toml --record``, on the clean-1 build, with the wire
-length and the excepted endpoints recorded again on the clean-2 build.
+length and the excepted endpoints recorded again on the clean-2 build, and every figure
+recorded again on the clean-3 build. route-4 and eco-2 give the flow's own extracted
+timing with both corners loaded, and eco-2 its figures before the repair and the router's
+markers after it.
