@@ -28,6 +28,9 @@ foreach corner $::env(CORNERS) {
 # ---------------------------------------------------------------------------
 
 set report $::env(REPORTS_DIR)/$::env(FLOW_STAGE)_timing.txt
+# The area report does not go through the redirection, so the file is removed
+# first, or a second run would append to the first.
+file delete -force $report
 report_design_area                                    >  $report
 report_tns                                            >> $report
 report_wns                                            >> $report
