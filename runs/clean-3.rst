@@ -23,6 +23,7 @@ already run, except two that were checked as follows.
    Sign-off with --record                 aecabd5   Gate simulation failed from random state
                                                     seed 3, a bench fault fixed in 782a080
    make -k signoff                        782a080   The whole target list
+   Routed report, hand-off figures        218972c   Run again after a report fix
    =====================================  ========  ==========================================
 
 The RTL holds the walker change of route-4, and the macro clock gates hang on the tree
@@ -94,3 +95,18 @@ cleared its fabric reset count in its own initial block after the bench had set 
 ``hresetn`` never reached the block from that state. The count is now set at its
 declaration (782a080), and the runs that failed passed on the same netlist. It also failed
 the stale pending row of the setup miss, which was removed.
+
+``make -k signoff`` at 782a080 gave SIGNOFF PASS (29 checks passed; frozen, antenna,
+rebuilt, levels and faults not applicable), and the reset simulation, the scan shift
+simulation of all 16 chains and the floorplan and scan check passed on the final netlist.
+The views, the BIST logs, the group and congestion reports and the abstract case passed
+too. The hand-off figures target failed: the routed report had already been run once on
+this build by hand, and it appends to its timing file, so the script found four clock
+sections for two corners. The report now removes the file first (218972c), and the routed
+report and the hand-off figures then passed on this build.
+
+Every call of ``make final`` merges the GDS again. The merge of 08:52 differed from that of
+08:35 only in the dates of its 197 library and structure records (compared record by
+record); the other merges were not compared. The sign-off of ``make signoff`` read the
+merge of 08:15, and the views and the release run the merge of 08:35, whose SHA-256 the
+manifest gives.

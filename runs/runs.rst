@@ -25,6 +25,7 @@ worst hold slack over the corners repaired.
    route-4        detailed route   +46.4     0         +5.4       0         0      51,120   route-4.rst
    eco-2          ECO, stopped     +40.0     0         +6.4       0         248    n/a      eco-2.rst
    clean-3        make signoff     +52.2     0         +5.6       0         0      51,144   clean-3.rst
+   release-1      release run      +52.2     0         +5.6       0         0      51,144   release-1.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,

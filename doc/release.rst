@@ -1,0 +1,92 @@
+Frevo-MMU Release Notes
+=======================
+
+Release 1.0 of Frevo-MMU is the routed ASAP7 block ``frevo_mmu`` with its hand-off views,
+built from commit 782a080 by a ``make -k signoff`` from a clean checkout (run clean-3) and
+checked by ``signoff run signoff/frevo_mmu.toml --release`` on that build (run
+release-1). Both gave SIGNOFF PASS in the
+``func``, ``mbist`` and ``shift`` modes at SS, TT and FF, and the project's own scripts passed on the final
+netlist: the scan shift simulation of all 16 chains, the four-state reset simulation, and
+the floorplan check (M7 reservation, utilization, scan chains, Vt mix). The routed report
+and the group report give the clock skew and insertion delay, and the abstract check
+passed on the LEF.
+
+1. Contents
+-----------
+
+The release consists of the following views, which ``make views`` writes to
+``build/views/`` from the final database. Their sizes and SHA-256 sums for this build are
+listed in the release record (``runs/release-1.rst``) and in ``manifest.txt`` beside them.
+
+.. table:: Views
+
+   ==================================  ========================================================
+   File                                Contents
+   ==================================  ========================================================
+   ``frevo_mmu.gds``                   Routed layout, with the SRAM macros as empty cells
+   ``frevo_mmu.lef``                   Abstract: outline, signal pins on M4 and M5, M8 and M9
+                                       supply straps as pins, M1 to M6 obstructed, M7
+                                       obstructed except every third track
+   ``frevo_mmu_WC.lib``,               Timing models at SS and FF, each written with only its
+   ``frevo_mmu_BC.lib``                corner loaded and without a driving cell on the clocks
+   ``frevo_mmu.v``                     Final netlist with the 16 scan chains
+   ``frevo_mmu.spef``                  Parasitics of the routed block, one extraction for
+                                       both corners
+   ``frevo_mmu.sdc``                   The flow's final constraints (``func``)
+   ``frevo_mmu_func.sdc``,             Block constraints of each mode, with the reference
+   ``frevo_mmu_mbist.sdc``,            registers of the port budgets resolved to pins
+   ``frevo_mmu_shift.sdc``
+   ``constraints/``                    The mode constraints as written, which need the
+                                       sign-off installation's clock arrival helper
+   ``frevo_mmu_model.sdc``             The constraints from which the models were written
+   ``frevo_mmu_scan.txt``              The 16 chains with their ports, lengths, order and
+                                       lockup latches
+   ``frevo_mmu_bist_final.log``,       The BIST runs of the final netlist, fault-free and
+   ``frevo_mmu_bist_fault_final.log``  with planted faults, from the gate simulation
+   ``manifest.txt``                    Size and SHA-256 of every view
+   ==================================  ========================================================
+
+2. Targets
+----------
+
+The following table gives every target of the specification with its figure in this
+release. All figures are from run clean-3.
+
+.. table:: Targets and figures
+
+   ======================================  ========================  =================================
+   Target                                  Limit                     Figure
+   ======================================  ========================  =================================
+   Core clock, SS, 5% OCV, three modes     setup and hold met        SS setup +52.2 ps, FF hold +5.6 ps
+   Lookup latency                          at most 5 cycles          3 cycles
+   Tag path in one cycle                   setup met                 +365.1 ps at SS (func, mbist)
+   Walk interval, L2 line in 24 cycles     at most 5.5 cycles        4.99 cycles
+   BIST run over 17 macros                 at most 20,000 cycles     2,569 cycles
+   Standard cells                          about 50,000              51,144 placed
+   Die area                                at most 29,628 um2        29,627.4 um2
+   Utilization and aspect                  52%, 1.6:1                51.9% at floorplan, 1.6:1
+   Static IR drop                          at most 3% per rail       0.81% VDD, 0.69% VSS
+   SLVT cells                              at most 32%               6.9%
+   Signal layers                           M1 to M7, every third     1,128 of 3,382 M7 tracks open
+                                           M7 track left open
+   Scan chains                             16, within 10 flops       482 to 483 flops
+   Slew                                    at most 320 ps            265.1 ps
+   Port register skew, clk                 at most 62.5 ps           22.1 ps
+   Clock slew at TT                        at most 60 ps             17.9 ps
+   Power on the workload                   reported                  81.1 mW (estimate)
+   ======================================  ========================  =================================
+
+Figures that rest on the macros' typical-only timing views are estimates: the timing of
+paths through the macros, and the macros' power and IR drop.
+
+3. Open Items
+-------------
+
+The following items stay open in this release.
+
+- Keeping the wires of untouched nets in the ECO stage (``ECO_ROUTE=keep``) left 248
+  markers on this block (run eco-2). The ECO stage routes the whole block again.
+- The Liberty models leave the 5% derate out of their setup and hold values, by up to
+  22.9 ps at SS. The chip must keep that margin or time the block flat.
+- The DRC deck runs on 62 of the 308 windows that the sign-off command samples.
+- The control mutant 91 is argued equivalent and has no failing run.
