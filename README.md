@@ -16,16 +16,20 @@ centre. Light blue is wiring on M2 to M4, blue on M5 and M6, and orange on M7.
 ## Status
 
 Release 1.0 of Frevo-MMU is built from commit 782a080 by run `clean-3`, a `make -k signoff`
-from a clean checkout. Its sign-off gave SIGNOFF PASS in `func`, `mbist` and `shift` at
-SS, TT and FF, and the project's own scripts passed on its final netlist. The release run (`signoff run ... --release`, run `release-1`)
-on the same build gave SIGNOFF PASS as well. The
-RTL was frozen at commit 6cd403f, with a core of 212.112 by 132.570 um (28,119.7 um2) in a
-die of 216.432 by 136.890 um (29,627.4 um2). One RTL change followed the freeze, with its
-reason from the clean-2 timing report (Frevo-MMU Specification, section 14.1): the walker
-registers its bucket compare operands in cycle 3 and loads a free fill entry from its
-slot, which took the walker's worst path from -11.1 ps to +67 ps of setup at SS. The flow
-now holds the core at the frozen outline, and the macro clocks are balanced to the median
-flop arrival. `signoff/pending` is empty.
+from a clean checkout, run as successive make calls on one build while the checkout
+advanced through commits that changed no input of a stage already run (its record in
+`runs/` lists them). Its sign-off gave SIGNOFF PASS in `func`, `mbist` and `shift` at SS,
+TT and FF, and the project's own scripts passed on its final netlist. The release run
+(`signoff run ... --release`, run `release-1`) on the same build gave SIGNOFF PASS as well.
+
+The RTL was frozen at commit 6cd403f, with a core of 212.112 by 132.570 um (28,119.7 um2)
+in a die of 216.432 by 136.890 um (29,627.4 um2). One RTL change followed the freeze, with
+its reason from the clean-2 timing report (Frevo-MMU Specification, section 14.1). The
+walker registers its bucket compare operands in cycle 3 and loads a free fill entry from
+its slot, which took its fill paths from -11.1 ps to the positive side, and the block's
+worst setup path at SS is now an input port path at +52.2 ps. The flow holds the core at
+the frozen outline, and the macro clocks are balanced to the median flop arrival.
+`signoff/pending` is empty.
 
 The following table gives the targets of the specification against the measured results.
 
