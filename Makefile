@@ -19,6 +19,7 @@ all: place
 
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Checks run on every landing

@@ -210,7 +210,8 @@ not in the map below gets an ERROR response and has no effect.
 6.1 Register Map
 ~~~~~~~~~~~~~~~~
 
-The register map holds 32 table configuration words and the BIST registers.
+The register map holds 32 table configuration words, the BIST registers and, from release
+1.1, the identification register.
 
 .. table:: Register map
 
@@ -222,6 +223,7 @@ The register map holds 32 table configuration words and the BIST registers.
    0x100           BIST_CTRL     R/W     Write bit 0 = 1 to start a run. Read: bit 0
                                          RUNNING, bit 1 DONE, bit 2 FAIL
    0x104           BIST_FAIL     R       Bit m set when macro m failed in the last run
+   0x108           IDENT         R       Part number and revision (release 1.1 and later)
    ==============  ============  ======  ===============================================
 
 Word n (0 to 31) is the table of thread n/4 (integer part) for page size n mod 4. The
@@ -250,7 +252,30 @@ before the reset may still have been stored, so software must write the word aga
 a core reset in any case. A TABLE_HI write or a TABLE read during a BIST run also gets
 ERROR and has no effect.
 
-6.2 Fabric Reset During a Handshake
+6.2 Identification Register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+IDENT exists from release 1.1. In release 1.0, address 0x108 is outside the map and gets
+ERROR. IDENT holds the fields below.
+
+.. table:: IDENT fields
+
+   =======  ==============  ======  =============================================
+   Bits     Field           1.1     Description
+   =======  ==============  ======  =============================================
+   31:16    PART_NUMBER     0x464D  Frevo-MMU part number (ASCII "FM")
+   15:8     REVISION_MAJOR  0x01    Major revision
+   7:0      REVISION_MINOR  0x01    Minor revision
+   =======  ==============  ======  =============================================
+
+Release 1.1 reads 0x464D0101. IDENT is answered in the fabric domain, with no crossing to
+the core domain and no wait state. A read or a write of IDENT gets OKAY in every state of
+the core domain, during a core reset and a BIST run included, and a write has no effect.
+The read data of a write is zero. A transfer to 0x108 whose ``hsize`` is not 2 gets ERROR,
+as does every other address outside the map, 0x10C included. BIST_FAIL at 0x104 behaves as
+in release 1.0.
+
+6.3 Fabric Reset During a Handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The handshake request and its held data are reset only by the core reset, so that a
@@ -441,6 +466,6 @@ accept a request in the first cycle in which ready is high again, and a miss the
 until a table is enabled. The fabric domain, including a held low half, is unchanged.
 
 A fabric reset returns the AHB slave to idle and clears the held low half. The core domain
-is unchanged, and a handshake in progress completes there (section 6.2). ``hreadyout`` is
+is unchanged, and a handshake in progress completes there (section 6.3). ``hreadyout`` is
 high and ``hresp`` is OKAY during the reset, and a transfer in the first cycle after it is
 accepted.
