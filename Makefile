@@ -9,7 +9,7 @@ THREADS ?= 4
 
 PYTHON_EXE ?= python3
 
-.PHONY: handoff-figures all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case mbist-sdc-case model signoff signoff-command signoff-scripts bist-log clean
+.PHONY: base-compare handoff-figures all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case mbist-sdc-case model signoff signoff-command signoff-scripts bist-log clean
 
 all: place
 
@@ -96,7 +96,12 @@ clean:
 FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(BUILD)/final/frevo_mmu.v
 
-signoff: signoff-command signoff-scripts views bist-log route-report group-report congestion-report check-abstract-case handoff-figures
+signoff: signoff-command signoff-scripts views bist-log route-report group-report congestion-report check-abstract-case handoff-figures \
+         base-compare eco1-signoff
+
+# The rebuilt release 1.0 database against the digests of its release run
+base-compare: final
+	scripts/base_compare.sh $(FLOW_RESULTS) eco/release_1.0.sha256 | tee $(BUILD)/base_compare.txt
 
 # Figures of the Integration Notes, printed from this build. A figure that
 # cannot be found fails the target.

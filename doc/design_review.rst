@@ -145,3 +145,63 @@ concrete case worked through it (rows R from the first reading, rows S from a se
        Frevo-MMU Interface and the Frevo-MMU Integration Notes state, and the testbench
        drives it so.
      - test=fabric_reset
+
+Release 1.1 Change
+------------------
+
+The plan of the first ECO (the identification register, spare cells and corrected timing
+models on the release 1.0 layout) was reviewed in the same way, and the faults below were
+shown on it (rows E).
+
+.. list-table:: Faults found in the release 1.1 plan, fixes and coverage
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A spare flip-flop added after routing fails either way. A plain flop fails the scan
+       check, a scan flop off the chains fails the chain count, a tied clock leaves an
+       unclocked register, and a clocked one is a new sink of the frozen clock tree.
+     - High
+     - Spares are combinational only, inputs tied, ``dont_touch``. The lack of spare flops is
+       stated as a limit of metal-only fixes.
+     - Scan shift simulation and frozen clock tree on the ECO's final database
+   * - E2
+     - Editing the RTL, bench and configuration in place and rebuilding 1.0 from history
+       fails in a checkout without history, and a rebuilt base that differs from the
+       release could be argued away.
+     - High
+     - The 1.0 sources and scripts stay. The change is a patch in ``eco/`` applied to a
+       copy, the ECO is a script on the rebuilt 1.0 database with its own sign-off
+       configuration, and the rebuilt base is compared with release-1 and signed off in the
+       same run.
+     - ``make base-compare``; both sign-off configurations in one ``make signoff``
+   * - E3
+     - Constant revision bits vanish in synthesis. They fold into the read data logic, and
+       the flow's tie cells are merged and renamed, so no cell is left that a metal change
+       can flip.
+     - High
+     - The RTL keeps a plain constant. The ECO builds each revision bit from a TIEHI and
+       TIELO pair of fixed names, and equivalence proves the value.
+     - Equivalence with the resynthesised 1.1 netlist; cells listed in the specification
+   * - E4
+     - The kept-wire route repeated the incremental round that had left 248 markers between
+       kept and new wires (run eco-2), since the router moves neighbours whatever the wire
+       type.
+     - High
+     - Held nets become special nets in a scratch session read from the DEF, the changed
+       nets are routed there, and their wiring is spliced into the patched DEF. Cells added
+       and nets rerouted are bounded by goals of the ECO's configuration.
+     - ECO run record with nets rerouted, markers and slack before and after
+   * - E5
+     - The register's write rule referred to BIST_FAIL, whose writes cross to the core
+       domain and get ERROR in core reset, so the bench could not tell the right answer.
+       The statement that the register's neighbours get ERROR was wrong for 0x104.
+     - Medium
+     - A read or write of 0x108 gets OKAY in every state and a write has no effect. 0x10C
+       still gets ERROR and 0x104 is unchanged.
+     - test=ident on the RTL and the final netlist

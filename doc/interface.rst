@@ -283,7 +283,8 @@ fabric reset never cuts a transfer that the core domain has already seen. A hand
 is open when ``hresetn`` asserts completes in the core domain, and its response is dropped.
 The first transfer after ``hresetn`` rises is accepted in its address phase. If it crosses
 to the core domain, its data phase waits until the old handshake has ended. A TABLE_LO
-write and a transfer that gets ERROR at the bus side complete without waiting.
+write, an IDENT access (release 1.1) and a transfer that gets ERROR at the bus side
+complete without waiting.
 
 7. Test Ports
 -------------

@@ -1442,3 +1442,107 @@ The project's own scripts cover what the command does not measure:
   orientations, reserved M7 tracks, routing layers, 16 chains balanced within 10
   flip-flops and SLVT share
 - the protocol models, run by ``make model`` outside CI (section 11)
+
+17. Release 1.1
+---------------
+
+Release 1.1 adds the identification register IDENT at AHB address 0x108 (Frevo-MMU
+Interface, section 6.2). It is made as an ECO on the routed release 1.0 database, which
+keeps its placement, clock tree, pins and the wires of every net whose pins do not change.
+The release 1.0 RTL, testbench and flow scripts are unchanged and still build release 1.0.
+The RTL change and the bench change are patches that the build applies to a copy of the
+sources.
+
+17.1 Change
+~~~~~~~~~~~
+
+The change is listed in the following table, in the form of the table of RTL changes after
+freeze (section 14.1).
+
+.. table:: RTL changes of release 1.1
+
+   ==============  =========================  ================================================
+   Patch           Reason                     Change
+   ==============  =========================  ================================================
+   eco1_rtl        Software and the core's    IDENT is decoded in the fabric domain. A word
+                   test controller cannot     transfer to 0x108 gets OKAY with no wait state
+                   read which block and       and no handshake, in every core-domain state.
+                   revision they talk to      A read returns 0x464D0101 and a write has no
+                                              effect. The state machine stays in READY.
+   ==============  =========================  ================================================
+
+17.2 Netlist Patch
+~~~~~~~~~~~~~~~~~~
+
+No tool computes the patch. The patched RTL is synthesised by the release 1.0 flow, and the
+ECO script builds the difference into the 1.0 database in three parts.
+
+- The state machine's registers (``state[0]``, ``state[2]``, ``hreadyout`` and
+  ``hresp``) take their fan-in cones from the 1.1 netlist, gate for gate, with the cone
+  inputs joined to the layout's registers of the same name and to its ports past the
+  input and hold buffers. Their next state then equals the 1.1 netlist's in every state,
+  unreachable ones included, which an added term cannot give for a one-hot state machine.
+- The read data registers keep their 1.0 fan-in, and the IDENT word is ORed in for a read
+  of 0x108. The 1.1 netlist's read data differs from 1.0 by exactly that term.
+- 1.0 gates that drove a load before the patch and drive none after it are removed.
+
+The 1.1 synthesis names five registers of the miss queue differently from 1.0, and gives
+their old output net names to other registers. The ECO renames the output nets of the
+registers that synthesis left without an RTL name after the register, so that equivalence
+pairs them by function. The rename changes no connection and no wire.
+
+17.3 Revision Bits
+~~~~~~~~~~~~~~~~~~
+
+Synthesis folds constant read data into the read logic and merges tie cells, so the
+revision bits are built by the ECO script. Each of the 16 revision bits (IDENT[15:0]) has a
+TIEHIx1 cell ``ident_revision_N_hi`` and a TIELOx1 cell ``ident_revision_N_lo`` beside its
+read data register, and an AO21 gate ``eco1_hrdata_N`` whose input A2 is the net
+``ident_revision_N``. That net is driven by the ``_hi`` cell for a one and by the ``_lo``
+cell for a zero. A later revision is set in metal only, by moving the net from one cell's
+output to the other's. The unused cell of each pair has its output open. Equivalence with
+the resynthesised RTL proves the value (release 1.1: bits 8 and 0 set).
+
+17.4 Spare Cells
+~~~~~~~~~~~~~~~~
+
+The ECO adds combinational spare cells for the metal-only fixes that follow a release.
+Each cluster holds the cells below, with every input tied low to the cluster's own
+TIELOx1 cell (``spare_NAME_tielo``) and every output open. All are LVT and ``dont_touch``.
+
+.. table:: Spare cells of one cluster
+
+   ====================  =====
+   Cell                  Count
+   ====================  =====
+   INVx2_ASAP7_75t_L     2
+   BUFx4_ASAP7_75t_L     2
+   NAND2x1_ASAP7_75t_L   2
+   NOR2x1_ASAP7_75t_L    2
+   AOI22x1_ASAP7_75t_L   1
+   AO22x1_ASAP7_75t_L    1
+   TIELOx1_ASAP7_75t_L   1
+   ====================  =====
+
+A cluster stands at the centre of its unit's flip-flops, where later fixes are likely. The
+five clusters are given in the following table, with the places of the ECO run eco-3.
+
+.. table:: Spare cell clusters
+
+   ========  ===================================  ================
+   Cluster   Unit                                 Centre (um)
+   ========  ===================================  ================
+   ahb       AHB slave, east                      (204.1, 65.5)
+   bist      BIST controller, east of centre      (155.1, 69.4)
+   walker    Walker, centre                       (105.0, 56.4)
+   dtlb      Data TLB logic channel               (41.2, 100.1)
+   itlb      Instruction TLB logic channel        (91.1, 114.3)
+   ========  ===================================  ================
+
+The 55 spare cells take 4.96 um2. They count in the cell count of the size check, and as
+LVT cells they lower the SLVT share slightly. Equivalence sees no spare cell, since none
+drives a register, port or macro.
+
+There are no spare flip-flops. A free flip-flop would be on no scan chain, which the scan
+check rejects, and a clocked one would be a new sink of the frozen clock tree. A metal-only
+fix can therefore change logic between registers, but cannot add a register stage.

@@ -49,7 +49,6 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=ident",
       "+test=faults",
       "+test=merge",
       "+test=random",

@@ -67,3 +67,73 @@ $(ECO1_PATCHED): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/e
 	done
 	ECO1_CONES=$(ECO1_CONES) \
 	  $(ECO1_ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1
+
+# ---------------------------------------------------------------------------
+# Route of the changed nets, every other wire kept
+# ---------------------------------------------------------------------------
+
+ECO1_ROUTED = $(ECO1_RESULTS)/6_1_fill.odb
+
+.PHONY: eco1-route eco1-final
+
+eco1-route: $(ECO1_ROUTED)
+
+$(ECO1_ROUTED): $(ECO1_PATCHED) flow/eco_route_keep.tcl flow/eco_splice.py
+	ECO_PATCHED_ODB=$(ECO1_PATCHED) ECO_ROUTE_NETS=$(ECO1_RESULTS)/6_0_eco1_nets.txt \
+	  ECO_WORK_DIR=$(ECO1_RESULTS)/route ECO_ROUTED_ODB=$@ \
+	  $(ECO1_ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_keep.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
+	cp $(ECO1_RESULTS)/6_0_base.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO1_RESULTS)/6_0_base.sdc $(ECO1_RESULTS)/6_final.sdc
+
+# ---------------------------------------------------------------------------
+# Final report, extraction and GDS of the ECO's variant
+# ---------------------------------------------------------------------------
+
+ECO1_FINAL = $(ECO1_RESULTS)/6_final.gds
+
+eco1-final: $(ECO1_FINAL)
+
+$(ECO1_FINAL): $(ECO1_ROUTED)
+	$(ECO1_ORFS_CORNERS) do-6_report do-gds
+
+# ---------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ---------------------------------------------------------------------------
+
+ECO1_CONFIG  = signoff/frevo_mmu_eco1.toml
+ECO1_NETLIST = $(BUILD)/eco1/final/frevo_mmu.v
+ECO1_VIEWS   = $(CURDIR)/$(BUILD)/views_eco1
+
+.PHONY: eco1-signoff eco1-signoff-command eco1-signoff-scripts eco1-views eco1-bist-log
+
+eco1-signoff: eco1-signoff-command eco1-signoff-scripts eco1-views eco1-bist-log
+
+eco1-signoff-command: $(ECO1_FINAL) eco1-src
+	signoff run $(ECO1_CONFIG) -j 12 --out $(BUILD)/signoff/frevo_mmu_eco1
+
+# The ECO adds no flip-flop, so the chains are the release 1.0 ones
+eco1-signoff-scripts: $(ECO1_FINAL)
+	mkdir -p $(BUILD)/eco1/final
+	NETLIST_ODB=$(ECO1_RESULTS)/6_final.odb NETLIST_OUT=$(ECO1_NETLIST) openroad -exit -no_splash scripts/write_netlist.tcl
+	scripts/reset_sim.sh $(BUILD)/eco1/final/reset_sim $(ECO1_NETLIST)
+	scripts/scan_shift_sim.sh $(ECO1_NETLIST) $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/eco1/final/scan_sim
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(ECO1_RESULTS)/6_final.odb --floorplan $(FLOORPLAN_ODB) --config flow/config.mk
+
+# Hand-off views of release 1.1, by the view rule of flow/flow.mk on the
+# ECO's variant
+eco1-views: $(ECO1_FINAL)
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=eco1 VIEWS=$(ECO1_VIEWS) $(ECO1_VIEWS)/manifest.txt
+
+# The ahb run of the 1.1 bench also reads and writes IDENT in every state
+ECO1_GATESIM    = $(BUILD)/signoff/frevo_mmu_eco1/gatesim/final
+ECO1_BIST_LOG   = $(ECO1_GATESIM)/run.test=bist.ones.log
+ECO1_IDENT_LOG  = $(ECO1_GATESIM)/run.test=ahb.ones.log
+
+eco1-bist-log: eco1-signoff-command eco1-views
+	grep -q "^BENCH PASS" "$(ECO1_BIST_LOG)"
+	grep -q "^BENCH PASS" "$(ECO1_IDENT_LOG)"
+	cp "$(ECO1_BIST_LOG)" $(ECO1_VIEWS)/frevo_mmu_bist_final.log
+	cp "$(ECO1_IDENT_LOG)" $(ECO1_VIEWS)/frevo_mmu_ident_final.log
+	cd $(ECO1_VIEWS) && for view in frevo_mmu_bist_final.log frevo_mmu_ident_final.log; do \
+	  printf '%-40s %10d  %s\n' "$$view" $$(stat -c %s "$$view") $$(sha256sum "$$view" | cut -d' ' -f1); \
+	done >> manifest.txt

@@ -447,6 +447,9 @@ set spare_clusters {
 set spares {}
 foreach {cluster pattern} $spare_clusters {
     lassign [eco1_center $pattern] x y
+    set dbu [$block getDbUnitsPerMicron]
+    utl::report [format "ECO1 spare cluster %-6s at (%.1f, %.1f) um" $cluster \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set tie [eco1_cell spare_${cluster}_tielo TIELOx1_ASAP7_75t_L $x $y]
     set tie_net [eco1_net spare_${cluster}_tielo_y]
     eco1_pin $tie L $tie_net
@@ -465,9 +468,14 @@ foreach {cluster pattern} $spare_clusters {
         }
     }
 }
+set spare_area 0
 foreach inst $spares {
     $inst setDoNotTouch true
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight]}]
 }
+utl::report [format "ECO1 spares: %d cells in %d clusters, %.2f um2" \
+    [llength $spares] [expr {[llength $spare_clusters] / 2}] [expr {double($spare_area) / $dbu / $dbu}]]
 foreach inst $added {
     if {[[$inst getMaster] getName] in {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}} {
         $inst setDoNotTouch true

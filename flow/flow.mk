@@ -4,9 +4,11 @@
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_WORK     ?= $(CURDIR)/build/flow
-FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/frevo_mmu/base
-FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/frevo_mmu/base
-FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/frevo_mmu/base
+# base is release 1.0; the report and view rules also serve an ECO's variant
+FLOW_VARIANT  ?= base
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/frevo_mmu/$(FLOW_VARIANT)
+FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/frevo_mmu/$(FLOW_VARIANT)
+FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/frevo_mmu/$(FLOW_VARIANT)
 
 # Twelve threads on every stage
 FLOW_THREADS   = 12
@@ -16,7 +18,7 @@ FLOW_THREADS   = 12
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
        NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Both corners from the clock tree on, so that hold is repaired at the fast one

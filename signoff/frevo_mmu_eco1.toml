@@ -12,6 +12,34 @@ odb   = "build/flow/results/asap7/frevo_mmu/eco1/6_final.odb"
 gds   = "build/flow/results/asap7/frevo_mmu/eco1/6_final.gds"
 
 # ---------------------------------------------------------------------------
+# Frozen release 1.0 layout
+# ---------------------------------------------------------------------------
+
+# The ECO starts from the rebuilt release 1.0 database. Placement, pins, the
+# outline and the clock tree stay; what the patch replaced is listed below.
+[frozen]
+start  = "build/flow/results/asap7/frevo_mmu/base/6_final.odb"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "fillers under the new cells are removed"
+
+# ---------------------------------------------------------------------------
+# ECO targets
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 200
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 240
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
