@@ -1,142 +1,319 @@
 # ---------------------------------------------------------------------------
-# views_compare.tcl  Timing model against the routed block, one corner
+# views_compare.tcl  Timing models against the routed block, one corner
 # ---------------------------------------------------------------------------
 
-# Runs in sta. The model is timed first, through a wrapper that instantiates
-# it, and the block's netlist is linked after that: once a Verilog module named
-# frevo_mmu is read, it would take the model's place in the wrapper.
+# Runs in sta. The models are timed first, through a wrapper that
+# instantiates them, and the block's netlist is linked after that: once a
+# Verilog module named frevo_mmu is read, it would take the model's place in
+# the wrapper.
 
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
 set report $::env(REPORTS_DIR)/views_compare_$corner.rpt
 
-set inputs  {clk {if_req_valid ls_req_valid ls_demap_valid l2_rsp_valid bist_start} hclk {hsel hwrite}}
-set outputs {clk {if_rsp_valid ls_rsp_valid l2_req_valid bist_done} hclk {hreadyout}}
+# Port groups by edge, each on its own clock
+set groups {
+    {north if_*            clk  {if_*}}
+    {west  ls_*            clk  {ls_*}}
+    {south l2_*            clk  {l2_*}}
+    {east  h*              hclk {h*}}
+    {east  "scan_* bist_*" clk  {scan_* bist_*}}
+}
+set clocks  {clk hclk}
 set periods {clk 1250 hclk 2000}
+
+# Differences under this are rounding in the Liberty values (ps)
+set tolerance 0.01
 
 foreach lib $::env(${corner}_LIB_FILES) {
     read_liberty $lib
 }
-read_liberty $views/frevo_mmu_$corner.lib
+set min_model frevo_mmu_${corner}_min
+set max_model frevo_mmu_${corner}_max
+read_liberty -max $views/$max_model.lib
+read_liberty -min $views/$min_model.lib
 
-# Setup and hold of each input, and clock to output at 10 fF, with the ports
-# at zero delay from the clock edge at the clock port. Clocks are propagated
-# from a source latency of zero. The figures are in ps and leave out clock
-# uncertainty.
-proc slack {args} {
-    set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends] == 0} { return "" }
-    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+# ---------------------------------------------------------------------------
+# Port timing
+# ---------------------------------------------------------------------------
+
+# Ports of the groups, clocks left out
+proc group_ports {groups clocks} {
+    set ports {}
+    foreach group $groups {
+        foreach pattern [lindex $group 3] {
+            foreach object [get_ports $pattern] {
+                set port [get_full_name $object]
+                if {$port ni $clocks && $port ni $ports} {
+                    lappend ports $port
+                }
+            }
+        }
+    }
+    return $ports
 }
 
-proc port_arcs {inputs outputs periods} {
-    set figures {}
-    foreach {clock ports} $inputs {
-        set period [dict get $periods $clock]
-        foreach port $ports {
-            set setup [slack -from [get_ports $port] -path_delay max]
-            set hold  [slack -from [get_ports $port] -path_delay min]
-            dict set figures "$port setup" [expr {$setup eq "" ? "-" : $period - $setup}]
-            dict set figures "$port hold"  [expr {$hold eq "" ? "-" : -$hold}]
-        }
-    }
-    foreach {clock ports} $outputs {
-        set period [dict get $periods $clock]
-        foreach port $ports {
-            set late  [slack -to [get_ports $port] -path_delay max]
-            set early [slack -to [get_ports $port] -path_delay min]
-            dict set figures "$port clock to output max" [expr {$late eq "" ? "-" : $period - $late}]
-            dict set figures "$port clock to output min" [expr {$early eq "" ? "-" : $early}]
-        }
-    }
-    return $figures
-}
-
-proc port_constraints {inputs outputs periods} {
-    foreach {clock period} $periods {
-        if {[llength [get_clocks -quiet $clock]] == 0} {
-            create_clock -name $clock -period $period [get_ports $clock]
-        }
-    }
+# Each port is timed against one clock at a time, at zero delay from it and
+# with 10 fF on every output. Setup and hold of an input are the worst over
+# its paths, as is clock to output. Only arcs with a path are kept.
+proc port_arcs {ports clocks} {
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
     set_clock_uncertainty 0 [all_clocks]
+    set_false_path -from [get_clocks clk] -to [get_clocks hclk]
+    set_false_path -from [get_clocks hclk] -to [get_clocks clk]
+    set_load 10 [all_outputs]
 
-    # unset_input_delay on a budget with a -reference_pin crashed sta. Without
-    # -add_delay, set_input_delay replaces that budget.
-    foreach {clock ports} $inputs {
-        foreach port $ports {
-            set_input_delay 0 -clock $clock [get_ports $port]
+    set inputs  {}
+    set outputs {}
+    foreach port $ports {
+        set object [get_ports $port]
+        if {[get_property $object direction] eq "input"} {
+            lappend inputs $object
+        } else {
+            lappend outputs $object
         }
     }
-    foreach {clock ports} $outputs {
+    set arcs {}
+    foreach clock $clocks {
+        set period [get_property [get_clocks $clock] period]
+        set_input_delay 0 -clock $clock $inputs
+        set_output_delay 0 -clock $clock $outputs
         foreach port $ports {
-            set_output_delay 0 -clock $clock [get_ports $port]
-            set_load 10 [get_ports $port]
+            set object [get_ports $port]
+            set input [expr {[get_property $object direction] eq "input"}]
+            foreach edge {rise fall} {
+                set late  [get_property $object slack_max_$edge]
+                set early [get_property $object slack_min_$edge]
+                # An input without a path, unconnected or held by case
+                # analysis, can read a slack of zero.
+                if {$input && $late == 0 && $early == 0
+                        && [llength [find_timing_paths -${edge}_from $object -path_delay min_max]] == 0} {
+                    continue
+                }
+                if {abs($late) < 1e20} {
+                    set kind [expr {$input ? "setup" : "max"}]
+                    dict set arcs $port "$clock $kind $edge" [expr {$period - $late}]
+                }
+                if {abs($early) < 1e20} {
+                    set kind [expr {$input ? "hold" : "min"}]
+                    dict set arcs $port "$clock $kind $edge" [expr {$input ? -$early : $early}]
+                }
+            }
         }
+        unset_input_delay -clock $clock $inputs
+        unset_output_delay -clock $clock $outputs
     }
+    return $arcs
 }
 
 # ---------------------------------------------------------------------------
-# Model through a wrapper
+# Models through a wrapper
 # ---------------------------------------------------------------------------
 
+# The wrapper has the model's ports, buses as ranges.
+set ranges {}
+set directions {}
+foreach pin [get_lib_pins $max_model/frevo_mmu/*] {
+    set name [get_name $pin]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+        dict lappend ranges $bus $bit
+    } else {
+        dict set directions $name [get_property $pin direction]
+    }
+}
+set declarations {}
+dict for {name direction} $directions {
+    if {[dict exists $ranges $name]} {
+        set bits [lsort -integer [dict get $ranges $name]]
+        lappend declarations "  $direction \[[lindex $bits end]:[lindex $bits 0]\] $name;"
+    } else {
+        lappend declarations "  $direction $name;"
+    }
+}
+set pins [dict keys $directions]
 set wrapper $::env(REPORTS_DIR)/views_compare_$corner.v
-set ports [concat clk hclk [dict values $inputs] [dict values $outputs]]
-set ports [concat {*}$ports]
 set file [open $wrapper w]
-puts $file "module views_compare_top ([join $ports {, }]);"
-puts $file "  input [join [concat clk hclk {*}[dict values $inputs]] {, }];"
-puts $file "  output [join [concat {*}[dict values $outputs]] {, }];"
-puts $file "  frevo_mmu model ([join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]);"
+puts $file "module views_compare_top ([join $pins {, }]);"
+puts $file [join $declarations \n]
+puts $file "  frevo_mmu model ([join [lmap pin $pins {format ".%s(%s)" $pin $pin}] {, }]);"
 puts $file "endmodule"
 close $file
 
 read_verilog $wrapper
 link_design views_compare_top
-port_constraints $inputs $outputs $periods
+foreach {clock period} $periods {
+    create_clock -name $clock -period $period [get_ports $clock]
+}
 
-# The chip times the model with propagated clocks, which adds its clock tree
-# path, and with the specification's 5% derate on its arcs. write_timing_model
-# leaves the derate out of the setup and hold values, so these come out
-# smaller than the block's by the derate on its internal paths.
+# The chip times the models with propagated clocks, which adds its clock tree
+# path, and with the specification's 5% derate on its cells, the model's
+# arcs among them.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
-set model [port_arcs $inputs $outputs $periods]
+
+set model_ports [group_ports $groups $clocks]
+set model [port_arcs $model_ports $clocks]
 
 # ---------------------------------------------------------------------------
 # Routed block
 # ---------------------------------------------------------------------------
 
-# The block is timed with the SDC that the model was written from.
+# The block is timed with the SDC that the models were written from, less
+# its port budgets, which hang on a reference pin (unset_input_delay on one
+# crashed sta).
+set file [open $views/frevo_mmu_model.sdc]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
+set constraints $::env(REPORTS_DIR)/views_compare_$corner.sdc
+set file [open $constraints w]
+foreach line [split $text \n] {
+    if {![regexp {^\s*set_(input|output)_delay\M} $line]} {
+        puts $file $line
+    }
+}
+close $file
+
 read_verilog $views/frevo_mmu.v
 link_design frevo_mmu
-read_sdc $views/frevo_mmu_model.sdc
+read_sdc $constraints
 read_spef $views/frevo_mmu.spef
-port_constraints $inputs $outputs $periods
-set block [port_arcs $inputs $outputs $periods]
+set ports [group_ports $groups $clocks]
+set block [port_arcs $ports $clocks]
 
 # ---------------------------------------------------------------------------
-# Report
+# Comparison
 # ---------------------------------------------------------------------------
+
+# A model arc fails where it is more optimistic than the block's: a smaller
+# setup, hold or maximum clock to output, or a larger minimum. A path on one
+# side only fails, as does a missing arc on the group's own clock, unless
+# the port has no timing on either side.
+set titles {setup "input setup" hold "input hold" max "clock to output max" min "clock to output min"}
+set failures {}
+foreach port $model_ports {
+    if {$port ni $ports} {
+        lappend failures "no port in the block: $port"
+    }
+}
+foreach port $ports {
+    if {$port ni $model_ports} {
+        lappend failures "no port in the model: $port"
+    }
+}
+set untimed {}
+set counts {}
+set rows {}
+set details {}
+set largest 0
+foreach group $groups {
+    lassign $group side label home patterns
+    set members {}
+    foreach pattern $patterns {
+        foreach object [get_ports $pattern] {
+            set port [get_full_name $object]
+            if {$port ni $clocks} {
+                lappend members $port
+            }
+        }
+    }
+    set worst {}
+    foreach port [lsort -dictionary $members] {
+        if {![dict exists $model $port] && ![dict exists $block $port]} {
+            lappend untimed $port
+            continue
+        }
+        set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+        foreach clock $clocks {
+            foreach kind [expr {$input ? {setup hold} : {max min}}] {
+                foreach edge {rise fall} {
+                    set key "$clock $kind $edge"
+                    set arc "$port $kind $edge on $clock"
+                    set in_model [dict exists $model $port $key]
+                    set in_block [dict exists $block $port $key]
+                    if {$in_model && $in_block} {
+                        set value  [dict get $model $port $key]
+                        set actual [dict get $block $port $key]
+                        set difference [expr {$value - $actual}]
+                        set largest [expr {max($largest, abs($difference))}]
+                        lappend details [format "%-28s %-5s %-5s %-5s %10.2f %10.2f %8.2f" $port $clock $kind $edge $value $actual $difference]
+                        # Optimism counts positive: the block less the model,
+                        # or for minimum clock to output the model less the block.
+                        set optimism [expr {$kind eq "min" ? $difference : -$difference}]
+                        set slot [list $clock $kind]
+                        if {![dict exists $worst $slot] || $optimism > [lindex [dict get $worst $slot] 0]} {
+                            dict set worst $slot [list $optimism $difference "$port $edge"]
+                        }
+                        dict incr counts [list $label $clock $kind]
+                        if {$optimism > $tolerance} {
+                            lappend failures [format "optimistic: %s, model %.2f, block %.2f ps" $arc $value $actual]
+                        }
+                    } elseif {$in_model} {
+                        lappend failures "no path in the block: $arc"
+                    } elseif {$in_block} {
+                        lappend failures "no path in the model: $arc"
+                    } elseif {$clock eq $home} {
+                        lappend failures "no path on either side: $arc"
+                    }
+                }
+            }
+        }
+    }
+    foreach clock $clocks {
+        foreach kind {setup hold max min} {
+            set slot [list $clock $kind]
+            set title [dict get $titles $kind]
+            if {[dict exists $worst $slot]} {
+                lassign [dict get $worst $slot] optimism difference where
+                set arcs [dict get $counts [list $label $clock $kind]]
+                lappend rows [format "%-6s %-14s %-5s %-20s %5d %8.2f   %s" $side $label $clock $title $arcs $difference $where]
+            } else {
+                lappend rows [format "%-6s %-14s %-5s %-20s %5d %8s" $side $label $clock $title 0 -]
+            }
+        }
+    }
+}
+
+set others {}
+foreach object [concat [all_inputs] [all_outputs]] {
+    set port [get_full_name $object]
+    if {$port ni $ports} {
+        lappend others $port
+    }
+}
+set summary [list \
+    "Timing models $min_model and $max_model against the routed block at $corner (ps)" "" \
+    "Model less block, ports at zero delay from the clock edge, no uncertainty, 10 fF on outputs." \
+    "Arcs: setup and hold of inputs, max and min clock to output. Worst is the most optimistic arc." "" \
+    [format "%-6s %-14s %-5s %-20s %5s %8s   %s" Side Group Clock Arc Arcs Worst Where] \
+    {*}$rows "" \
+    [format "Largest difference %.2f ps" $largest] "" \
+    "Ports with no timing in the model or the block: [expr {[llength $untimed] ? [join $untimed {, }] : {none}}]" \
+    "Ports outside the groups, not compared: [join $others {, }]" ""]
+if {[llength $failures]} {
+    set verdict "Views compare at $corner: FAIL, [llength $failures] arcs, listed in $report"
+} else {
+    set verdict "No model arc is more optimistic than the block, and no path is missing."
+}
 
 set file [open $report w]
-puts $file "Timing model frevo_mmu_$corner against the routed block at $corner (ps)\n"
-puts $file [format "%-36s %10s %10s %10s" "Arc" "Model" "Block" "Difference"]
-set worst 0
-dict for {arc value} $model {
-    set actual [dict get $block $arc]
-    if {$value eq "-" || $actual eq "-"} {
-        puts $file [format "%-36s %10s %10s %10s" $arc $value $actual "no path"]
-        continue
-    }
-    set difference [expr {$value - $actual}]
-    set worst [expr {max($worst, abs($difference))}]
-    puts $file [format "%-36s %10.1f %10.1f %10.1f" $arc $value $actual $difference]
+puts $file [join $summary \n]
+puts $file $verdict
+foreach failure $failures {
+    puts $file "FAIL $failure"
 }
-puts $file [format "\nLargest difference %.1f ps" $worst]
+puts $file "\n[format "%-28s %-5s %-5s %-5s %10s %10s %8s" Port Clock Arc Edge Model Block Difference]"
+puts $file [join $details \n]
 close $file
 
-set file [open $report]
-puts [read $file]
-close $file
+# Summary to the log, every failure and arc in the report
+puts [join $summary \n]
+foreach failure [lrange $failures 0 19] {
+    puts "FAIL $failure"
+}
+if {[llength $failures]} {
+    puts $verdict
+    exit 1
+}
+puts $verdict
+puts "Views compare at $corner: pass"
