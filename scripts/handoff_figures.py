@@ -30,10 +30,14 @@ INTERFACES = [
     ("clock", lambda name: name in ("clk", "hclk")),
 ]
 
-VIEWS = ["frevo_mmu.gds", "frevo_mmu.lef", "frevo_mmu_WC.lib", "frevo_mmu_BC.lib", "frevo_mmu.v",
+VIEWS = ["frevo_mmu.gds", "frevo_mmu.lef", "frevo_mmu_WC_min.lib", "frevo_mmu_WC_max.lib",
+         "frevo_mmu_BC_min.lib", "frevo_mmu_BC_max.lib", "frevo_mmu.v",
          "frevo_mmu.spef", "frevo_mmu.sdc", "frevo_mmu_model.sdc", "frevo_mmu_func.sdc",
          "frevo_mmu_mbist.sdc", "frevo_mmu_shift.sdc", "frevo_mmu_scan.txt", "frevo_mmu_bist_final.log",
          "frevo_mmu_bist_fault_final.log"]
+
+# Views that only a variant hands off
+VARIANT_VIEWS = {"eco1": ["frevo_mmu_ident_final.log"]}
 
 missing = []
 
@@ -779,15 +783,19 @@ def report_models(views_reports, groups, report):
             rows.append([corner, show(None, f"views comparison at {flow_corner}"), "", ""])
             continue
         largest = re.search(r"Largest difference (\S+) ps", text)
-        arcs = re.findall(r"^(\S+) (setup|hold|clock to output max|clock to output min)\s+(\S+)\s+(\S+)\s+(\S+)$",
+        arcs = re.findall(r"^(?:north|west|south|east)\s+.+?\s+(?:clk|hclk)\s+"
+                          r"(input setup|input hold|clock to output max|clock to output min)\s+(\d+)\s+(\S+)",
                           text, re.M)
-        checks = [abs(float(arc[4])) for arc in arcs if arc[1] in ("setup", "hold")]
-        outputs = [abs(float(arc[4])) for arc in arcs if arc[1].startswith("clock")]
-        rows.append([corner, show(float(largest.group(1)) if largest else None, f"largest model difference at {flow_corner}"),
-                     show(max(checks) if checks else None, f"setup and hold differences at {flow_corner}"),
-                     show(max(outputs) if outputs else None, f"clock-to-output differences at {flow_corner}")])
-    table(["corner", "largest_ps", "setup_hold_ps", "clock_to_output_ps"], rows)
-    print("Model less block, with the port budgets removed and no uncertainty.")
+        worst = []
+        for kind in ("input setup", "input hold", "clock to output max", "clock to output min"):
+            values = [float(arc[2]) for arc in arcs if arc[0] == kind and int(arc[1]) > 0]
+            pick = max if kind == "clock to output min" else min
+            worst.append(show(pick(values) if values else None, f"{kind} differences at {flow_corner}", "{:.2f}"))
+        rows.append([corner, show(float(largest.group(1)) if largest else None,
+                                  f"largest model difference at {flow_corner}", "{:.2f}")] + worst)
+    table(["corner", "largest_ps", "setup_ps", "hold_ps", "max_clock_to_output_ps", "min_clock_to_output_ps"], rows)
+    print("Model less block, most optimistic arc over every port group: negative for setup, hold and")
+    print("maximum clock to output, positive for minimum clock to output. No uncertainty, port budgets removed.")
 
     print()
     figures = report.get("figures", {})
@@ -847,7 +855,12 @@ def main():
     parser.add_argument("--views", help="views folder, default BUILD/views")
     parser.add_argument("--views-flow", help="flow work folder of the views run, default FLOW")
     parser.add_argument("--groups", help="group report glob, default FLOW/reports/.../groups/*.txt")
+    parser.add_argument("--variant", default="base", help="flow variant, base (1.0) or eco1 (1.1)")
     args = parser.parse_args()
+
+    global PLATFORM_PATH
+    PLATFORM_PATH = os.path.join("asap7", "frevo_mmu", args.variant)
+    VIEWS.extend(VARIANT_VIEWS.get(args.variant, []))
 
     flow = args.flow or os.path.join(args.build, "flow")
     signoff_dir = args.signoff or os.path.join(args.build, "signoff", "frevo_mmu")
