@@ -4,7 +4,9 @@
 # ---------------------------------------------------------------------------
 # Usage: scripts/base_compare.sh RESULTS_DIR REFERENCE
 # Prints same or differs for each digest of REFERENCE. A missing file or
-# section fails; a difference is reported and left to the run record.
+# section fails; a difference is reported and left to the run record. The
+# section *DATE stands for the whole file less its *DATE line, which the
+# SPEF writer stamps with the time of writing.
 set -euo pipefail
 
 results=${1:?results folder}
@@ -15,7 +17,10 @@ while read -r digest file section; do
     [[ -z $digest || $digest == \#* ]] && continue
     path=$results/$file
     [[ -s $path ]] || { echo "base compare: $path is missing"; exit 1; }
-    if [[ -n $section ]]; then
+    if [[ $section == "*DATE" ]]; then
+        actual=$(grep -v '^\*DATE' "$path" | sha256sum | cut -d' ' -f1)
+        section="without *DATE"
+    elif [[ -n $section ]]; then
         text=$(awk -v s="$section" '$1 == s {on = 1} on {print} $1 == "END" && $2 == s {exit}' "$path")
         [[ -n $text ]] || { echo "base compare: $file has no $section section"; exit 1; }
         actual=$(printf '%s\n' "$text" | sha256sum | cut -d' ' -f1)
