@@ -112,7 +112,9 @@ handoff-figures: signoff-command bist-log route-report group-report
 # The BIST runs of the final netlist, fault-free and with planted faults, from
 # the sign-off command's gate simulation
 BIST_LOG       = $(BUILD)/signoff/frevo_mmu/gatesim/final/run.test=bist.ones.log
-BIST_FAULT_LOG = $(firstword $(wildcard $(BUILD)/signoff/frevo_mmu/gatesim/final/run.test=bist_fault*.ones.log))
+# The fault run's log name holds its plusargs, so the shell finds it once
+# the sign-off command has run.
+BIST_FAULT_LOG = $$(ls $(BUILD)/signoff/frevo_mmu/gatesim/final/run.test=bist_fault*.ones.log | head -1)
 
 bist-log: views
 	grep -q "^BENCH PASS" "$(BIST_LOG)"

@@ -280,29 +280,46 @@ block's macros draw at most about 80 mW at 800 MHz (Frevo-MMU Specification, sec
 5. Timing Models
 ----------------
 
-The Liberty timing models are ``frevo_mmu_WC.lib`` (SS, 0.63 V, 100 C) and
-``frevo_mmu_BC.lib`` (FF). Each was written with only its own corner loaded. Their arcs
+From release 1.1 each corner has two Liberty timing models: ``frevo_mmu_WC_max.lib`` and
+``frevo_mmu_WC_min.lib`` for SS (0.63 V, 100 C), and ``frevo_mmu_BC_max.lib`` and
+``frevo_mmu_BC_min.lib`` for FF. The chip reads the ``_max`` model for setup and maximum
+delay (``read_liberty -max`` in OpenSTA) and the ``_min`` model for hold and minimum delay
+(``read_liberty -min``). Each pair is written with only its own corner loaded. The arcs
 start at the block's clock pins and already contain the block's own tree, so the chip must
 time them with propagated clocks. The arrival of the chip's tree at the block's clock pins
 then counts, and the block's insertion delay is not added again.
 
-The models' setup, hold and clock-to-output arcs leave out the 5% derate on cells and nets
-under which the block signs off, and the 10% on the macros. The views comparison times each
-model against the routed block at its corner, with the ports at zero delay from the clock
-edge and no uncertainty, and finds the models optimistic by as much as follows.
+The setup and hold arcs contain the block's 5% derate on cells and nets and its 10% on the
+macros. The clock-to-output arcs do not, since the chip derates the model's arcs itself,
+and they are given at the block's own wire from the output driver to the pin. The maximum
+model takes the longest path to each output and the minimum model the shortest. OpenSTA's
+model writer leaves out the derate, writes one clock-to-output arc from the longest path
+for both uses, and leaves out the pin wire, so ``flow/views.tcl`` times every port of the
+block again and moves each arc by what the writer left out.
 
-.. table:: Models against the routed block (run clean-3)
+The views comparison times each model pair against the routed block at its corner, with
+the ports at zero delay from the clock edge, no uncertainty and 10 fF on the outputs, for
+every port of each group on both clocks. It fails if any arc of the models is smaller than
+the block's setup, hold or maximum clock-to-output, or larger than its minimum
+clock-to-output. The release 1.0 models, compared in this way, were optimistic by as much
+as the following table gives (worst arc of any group, model less block).
 
-   ======  ===================  ==================  ============
-   Corner  Setup and hold (ps)  Clock to output     Largest (ps)
-                                (ps)
-   ======  ===================  ==================  ============
-   SS      22.9                 20.3                22.9
-   FF      13.3                 10.5                13.3
-   ======  ===================  ==================  ============
+.. table:: Release 1.0 models against the routed block (views of run clean-3)
 
-The chip must keep that margin on every path to and from the block, on top of its own
-uncertainty, so 23 ps at SS and 14 ps at FF.
+   ======  ========  ========  ====================  ====================
+   Corner  Setup     Hold      Max clock to output   Min clock to output
+   ======  ========  ========  ====================  ====================
+   SS      -34.5 ps  -23.3 ps  -6.4 ps               +20.3 ps
+   FF      -20.6 ps  -13.6 ps  -9.0 ps               +10.5 ps
+   ======  ========  ========  ====================  ====================
+
+The release 1.1 models are no more optimistic than the block on any compared arc (section
+11 gives the figures of the release run). Clock-to-output is exact at the 10 fF of the
+comparison. The tables keep the writer's slope, which leaves out the resistance of the pin
+wire, so at other loads they can be optimistic by a few picoseconds: with 20 fF the maximum
+clock-to-output of ``ls_done_fault`` was 5.8 ps below the block's at SS, and with 4 fF a
+minimum clock-to-output was 3.3 ps above it. The chip should keep that margin where its
+load differs from 10 fF.
 
 The SRAM and register file macros have only a typical timing view. The block signs off with
 a 10% derate on them at every corner, and the following figures rest on those views. They
@@ -424,9 +441,10 @@ translated.
 10. Hand-off Views
 ------------------
 
-The hand-off views are built from a checkout into ``build/views/`` as follows. ``make
-views`` writes all of them except the BIST run logs, which ``make signoff`` adds from the
-sign-off command's gate simulation.
+The hand-off views of release 1.1 are built from a checkout into ``build/views_eco1/`` as
+follows, and those of release 1.0 into ``build/views/``. ``make eco1-views`` and ``make
+views`` write all of them except the run logs, which ``make signoff`` adds from the sign-off
+command's gate simulation.
 
 .. table:: Hand-off views
 
@@ -437,8 +455,10 @@ sign-off command's gate simulation.
    LEF abstract                ``frevo_mmu.lef``                   Outline, signal pins, M8 and M9 supply
                                                                    straps as pins, M1 to M6 obstructed, M7
                                                                    obstructed except the reserved tracks
-   Liberty timing models       ``frevo_mmu_WC.lib``,               One for SS and one for FF (section 5)
-                               ``frevo_mmu_BC.lib``
+   Liberty timing models       ``frevo_mmu_WC_max.lib``,           Maximum and minimum models for SS and
+                               ``frevo_mmu_WC_min.lib``,           for FF (section 5)
+                               ``frevo_mmu_BC_max.lib``,
+                               ``frevo_mmu_BC_min.lib``
    Netlist                     ``frevo_mmu.v``                     Final Verilog netlist, scan chains
                                                                    included
    SPEF                        ``frevo_mmu.spef``                  Parasitics of the routed block. The kit
@@ -455,6 +475,8 @@ sign-off command's gate simulation.
    BIST run logs               ``frevo_mmu_bist_final.log``,       BIST on the final netlist, fault-free
                                ``frevo_mmu_bist_fault_final.log``  and with faults planted in every macro
                                                                    kind
+   IDENT run log (1.1)         ``frevo_mmu_ident_final.log``       The ahb run on the final netlist, with
+                                                                   IDENT read and written in every state
    Manifest                    ``manifest.txt``                    Every view with its size in bytes and
                                                                    its SHA-256
    ==========================  ==================================  ========================================

@@ -78,8 +78,11 @@ ECO1_ROUTED = $(ECO1_RESULTS)/6_1_fill.odb
 
 eco1-route: $(ECO1_ROUTED)
 
+# With every other net held, the router kept 6 to 28 markers against held
+# wires over 55 iterations (run eco-3), so held nets that a marker names lose
+# their wires and are routed again, in up to three rounds.
 $(ECO1_ROUTED): $(ECO1_PATCHED) flow/eco_route_keep.tcl flow/eco_splice.py
-	ECO_PATCHED_ODB=$(ECO1_PATCHED) ECO_ROUTE_NETS=$(ECO1_RESULTS)/6_0_eco1_nets.txt \
+	ECO_RELEASE_ROUNDS=3 ECO_PATCHED_ODB=$(ECO1_PATCHED) ECO_ROUTE_NETS=$(ECO1_RESULTS)/6_0_eco1_nets.txt \
 	  ECO_WORK_DIR=$(ECO1_RESULTS)/route ECO_ROUTED_ODB=$@ \
 	  $(ECO1_ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_keep.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
 	cp $(ECO1_RESULTS)/6_0_base.sdc $(ECO1_RESULTS)/6_1_fill.sdc
@@ -127,13 +130,18 @@ eco1-views: $(ECO1_FINAL)
 # The ahb run of the 1.1 bench also reads and writes IDENT in every state
 ECO1_GATESIM    = $(BUILD)/signoff/frevo_mmu_eco1/gatesim/final
 ECO1_BIST_LOG   = $(ECO1_GATESIM)/run.test=bist.ones.log
+# The fault run's log name holds its plusargs, so the shell finds it once
+# the sign-off command has run.
+ECO1_FAULT_LOG  = $$(ls $(ECO1_GATESIM)/run.test=bist_fault*.ones.log | head -1)
 ECO1_IDENT_LOG  = $(ECO1_GATESIM)/run.test=ahb.ones.log
 
 eco1-bist-log: eco1-signoff-command eco1-views
 	grep -q "^BENCH PASS" "$(ECO1_BIST_LOG)"
+	grep -q "^BENCH PASS" "$(ECO1_FAULT_LOG)"
 	grep -q "^BENCH PASS" "$(ECO1_IDENT_LOG)"
 	cp "$(ECO1_BIST_LOG)" $(ECO1_VIEWS)/frevo_mmu_bist_final.log
+	cp "$(ECO1_FAULT_LOG)" $(ECO1_VIEWS)/frevo_mmu_bist_fault_final.log
 	cp "$(ECO1_IDENT_LOG)" $(ECO1_VIEWS)/frevo_mmu_ident_final.log
-	cd $(ECO1_VIEWS) && for view in frevo_mmu_bist_final.log frevo_mmu_ident_final.log; do \
+	cd $(ECO1_VIEWS) && for view in frevo_mmu_bist_final.log frevo_mmu_bist_fault_final.log frevo_mmu_ident_final.log; do \
 	  printf '%-40s %10d  %s\n' "$$view" $$(stat -c %s "$$view") $$(sha256sum "$$view" | cut -d' ' -f1); \
 	done >> manifest.txt
