@@ -81,10 +81,11 @@ eco1-route: $(ECO1_ROUTED)
 # With every other net held, the router kept 6 to 28 markers against held
 # wires over 55 iterations (run eco-3), so held nets that a marker names lose
 # their wires and are routed again, in up to three rounds.
-$(ECO1_ROUTED): $(ECO1_PATCHED) flow/eco_route_keep.tcl flow/eco_splice.py
+$(ECO1_ROUTED): $(ECO1_PATCHED) flow/eco_route_keep.tcl flow/eco_splice.py flow/eco1_dont_touch.tcl
 	ECO_RELEASE_ROUNDS=3 ECO_PATCHED_ODB=$(ECO1_PATCHED) ECO_ROUTE_NETS=$(ECO1_RESULTS)/6_0_eco1_nets.txt \
 	  ECO_WORK_DIR=$(ECO1_RESULTS)/route ECO_ROUTED_ODB=$@ \
 	  $(ECO1_ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_keep.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
+	ECO1_ROUTED_ODB=$@ openroad -exit -no_splash flow/eco1_dont_touch.tcl
 	cp $(ECO1_RESULTS)/6_0_base.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(ECO1_RESULTS)/6_0_base.sdc $(ECO1_RESULTS)/6_final.sdc
 
@@ -109,7 +110,7 @@ ECO1_VIEWS   = $(CURDIR)/$(BUILD)/views_eco1
 
 .PHONY: eco1-signoff eco1-signoff-command eco1-signoff-scripts eco1-views eco1-bist-log
 
-eco1-signoff: eco1-signoff-command eco1-signoff-scripts eco1-views eco1-bist-log
+eco1-signoff: eco1-signoff-command eco1-signoff-scripts eco1-views eco1-bist-log eco1-route-report
 
 eco1-signoff-command: $(ECO1_FINAL) eco1-src
 	signoff run $(ECO1_CONFIG) -j 12 --out $(BUILD)/signoff/frevo_mmu_eco1
@@ -145,3 +146,15 @@ eco1-bist-log: eco1-signoff-command eco1-views
 	cd $(ECO1_VIEWS) && for view in frevo_mmu_bist_final.log frevo_mmu_bist_fault_final.log frevo_mmu_ident_final.log; do \
 	  printf '%-40s %10d  %s\n' "$$view" $$(stat -c %s "$$view") $$(sha256sum "$$view" | cut -d' ' -f1); \
 	done >> manifest.txt
+
+# ---------------------------------------------------------------------------
+# Routed report and picture of the ECO, new cells marked
+# ---------------------------------------------------------------------------
+
+.PHONY: eco1-route-report
+
+eco1-route-report: $(ECO1_FINAL)
+	rm -f $(ECO1_LOGS)/report_route.log
+	FLOW_STAGE=6_final FLOW_IMAGE=$(FLOW_WORK)/frevo_mmu_eco1_routed.png \
+	  FLOW_NEW_CELLS='^(eco1_|spare_|ident_revision_)' \
+	  $(ECO1_ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route

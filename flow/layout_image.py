@@ -24,6 +24,7 @@ COLOURS = {
     "wire_low": 0xb8c4d8,
     "wire_mid": 0x5a8fc8,
     "wire_top": 0xe09a3a,
+    "new":      0xd020c0,
 }
 
 # GDS layer of each routing layer, and its group in the picture
@@ -66,7 +67,7 @@ view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
 for kind in ("strap", "cell", "flop", "gate", "blockage", "macro",
-             "wire_low", "wire_mid", "wire_top", "pin", "die"):
+             "wire_low", "wire_mid", "wire_top", "new", "pin", "die"):
     props = klay.LayerPropertiesNode()
     props.source = f"{list(COLOURS).index(kind) + 1}/0@1"
     props.fill_color = props.frame_color = COLOURS[kind]

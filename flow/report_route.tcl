@@ -68,6 +68,9 @@ puts $shapes "die $x0 [expr {$y1 - $edge}] $x1 $y1"
 puts $shapes "die $x0 $y0 [expr {$x0 + $edge}] $y1"
 puts $shapes "die [expr {$x1 - $edge}] $y0 $x1 $y1"
 
+# FLOW_NEW_CELLS, a regular expression, marks an ECO's cells. They are drawn
+# 2 um wide, since a cell is two pixels in the picture.
+set new_cells [expr {[info exists ::env(FLOW_NEW_CELLS)] ? $::env(FLOW_NEW_CELLS) : ""}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -79,6 +82,11 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     puts $shapes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    if {$new_cells ne "" && [regexp $new_cells [$inst getName]]} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts $shapes "new [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] [expr {$y + $dbu}]"
+    }
 }
 
 close $shapes
