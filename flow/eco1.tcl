@@ -491,6 +491,7 @@ foreach inst $added {
 # loads, stay. The patch keeps every 1.0 next-state function as an input, so
 # no dead gate is expected.
 set swept 0
+set freed {}
 while 1 {
     set dead {}
     foreach inst [$block getInsts] {
@@ -503,6 +504,8 @@ while 1 {
         break
     }
     foreach inst $dead {
+        set box [$inst getBBox]
+        lappend freed [list [$box xMin] [$box yMin] [$box xMax] [$inst getOrient]]
         utl::report "ECO1 dead gate removed: [$inst getName]"
         dict unset driving_before [$inst getName]
         odb::dbInst_destroy $inst
@@ -570,8 +573,9 @@ dict for {name state} $fillers {
     $inst setPlacementStatus $status
 }
 
-# What a removed filler covered beside the new cells is filled again, widest
-# filler first. filler_placement would fill over the restored fillers.
+# What a removed filler or gate covered beside the new cells is filled again,
+# widest filler first, since an empty site breaks the well. filler_placement
+# would fill over the restored fillers.
 set filler_masters {}
 foreach name $::env(FILL_CELLS) {
     set master [$db findMaster $name]
@@ -581,9 +585,13 @@ foreach name $::env(FILL_CELLS) {
 }
 set filler_masters [lsort -integer -decreasing -index 0 $filler_masters]
 set new_fillers 0
+set areas {}
 foreach name $removed_fillers {
     lassign [dict get $fillers $name] master_name x y orient status
-    set x2 [expr {$x + [[$db findMaster $master_name] getWidth]}]
+    lappend areas [list $x $y [expr {$x + [[$db findMaster $master_name] getWidth]}] $orient]
+}
+foreach area [concat $areas $freed] {
+    lassign $area x y x2 orient
     set gaps [list [list $x $x2]]
     foreach inst $added {
         set box [$inst getBBox]
@@ -614,7 +622,7 @@ foreach name $removed_fillers {
                 set inst [odb::dbInst_create $block $master ECO1_FILLER_$new_fillers]
                 $inst setOrient $orient
                 $inst setLocation $gx1 $y
-                $inst setPlacementStatus $status
+                $inst setPlacementStatus PLACED
                 incr new_fillers
                 set gx1 [expr {$gx1 + $width}]
             }

@@ -16,12 +16,15 @@ gds   = "build/flow/results/asap7/frevo_mmu/eco1/6_final.gds"
 # ---------------------------------------------------------------------------
 
 # The ECO starts from the rebuilt release 1.0 database. Placement, pins, the
-# outline and the clock tree stay; what the patch replaced is listed below.
+# outline and the clock tree stay. The gates listed are the 1.0 state machine
+# logic that the copied 1.1 cones leave without a load, which the ECO removes.
 [frozen]
 start  = "build/flow/results/asap7/frevo_mmu/base/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fillers under the new cells are removed"
+except = ["_84523_", "_84524_", "_84525_", "_84526_", "_84531_", "_84532_", "_84533_",
+          "_84534_", "_84535_", "_84536_", "_84720_", "_84721_", "_84722_", "_84723_",
+          "_84724_", "_89115_", "_89116_", "_89117_", "_89118_", "_89119_", "_89120_"]
+reason = "1.0 gates of the AHB state machine left without a load by the copied 1.1 cones are removed"
 
 # ---------------------------------------------------------------------------
 # ECO targets
