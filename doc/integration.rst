@@ -314,7 +314,7 @@ as the following table gives (worst arc of any group, model less block).
    ======  ========  ========  ====================  ====================
 
 The release 1.1 models are no more optimistic than the block on any compared arc (section
-11 gives the figures of the release run). Clock-to-output is exact at the 10 fF of the
+11, run eco-3). Clock-to-output is exact at the 10 fF of the
 comparison. The tables keep the writer's slope, which leaves out the resistance of the pin
 wire, so at other loads they can be optimistic by a few picoseconds: with 20 fF the maximum
 clock-to-output of ``ls_done_fault`` was 5.8 ps below the block's at SS, and with 4 fF a
@@ -483,3 +483,59 @@ command's gate simulation.
 
 The block's own mode files place the port budgets through a helper that only the sign-off
 installation has, so the chip must read the resolved mode constraints instead.
+
+11. Release 1.1
+---------------
+
+Release 1.1 adds the identification register IDENT at AHB address 0x108 (Frevo-MMU
+Interface, section 6.2) and spare cells for later metal-only fixes, as an ECO on the
+release 1.0 layout. The pins, the outline, the placement of every 1.0 cell and the clock
+tree are unchanged, so the chip's floorplan, pin planning and grid of release 1.0 hold.
+The figures of sections 1 to 9 are those of release 1.0 (run clean-3). The ECO's own run
+(eco-3, a development run on the rebuilt 1.0 database) gave the figures below, and its
+sign-off still fails on routing and DRC, so release 1.1 is not yet signed off.
+
+.. table:: Release 1.1 figures (run eco-3)
+
+   ==============================  =================================================
+   Figure                          Value
+   ==============================  =================================================
+   Setup at SS, func and mbist     +51.4 ps (release 1.0: +52.2 ps)
+   Hold at SS, TT and FF           +26.6, +14.5 and +5.6 ps (unchanged)
+   Power on the workload           81.05 mW (unchanged, an estimate)
+   Static IR drop, VDD             0.81% (unchanged)
+   Cells added and removed         167 and 21, none moved or resized
+   Nets rerouted                   231 of about 52,500
+   Timing models against block     0.00 ps on all 2,408 compared arcs at SS and FF
+   ==============================  =================================================
+
+11.1 Spare Cells
+~~~~~~~~~~~~~~~~
+
+Five clusters of spare cells stand where later fixes are likely. Each holds two INVx2, two
+BUFx4, two NAND2x1, two NOR2x1, one AOI22x1 and one AO22x1, all LVT and ``dont_touch``,
+with every input tied low to the cluster's TIELOx1 cell and every output open. The 55
+cells take 4.96 um2. They are named ``spare_CLUSTER_N`` and ``spare_CLUSTER_tielo``.
+
+.. table:: Spare cell clusters (run eco-3)
+
+   ========  ===================================  ================
+   Cluster   Unit                                 Centre (um)
+   ========  ===================================  ================
+   ahb       AHB slave, east                      (204.1, 65.5)
+   bist      BIST controller, east of centre      (155.1, 69.4)
+   walker    Walker, centre                       (105.0, 56.4)
+   dtlb      Data TLB logic channel               (41.2, 100.1)
+   itlb      Instruction TLB logic channel        (91.1, 114.3)
+   ========  ===================================  ================
+
+There are no spare flip-flops, so a metal-only fix can change logic between registers
+but cannot add a register stage.
+
+11.2 Revision in Metal
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 revision bits of IDENT (bits 15 to 0) each come from a TIEHIx1 cell
+``ident_revision_N_hi`` or a TIELOx1 cell ``ident_revision_N_lo`` through the net
+``ident_revision_N``. A later revision moves that net from one cell to the other, in metal
+only (Frevo-MMU Specification, section 17.3).

@@ -1,6 +1,9 @@
 Frevo-MMU Release Notes
 =======================
 
+Release 1.1 is in preparation and not yet released (section 4). Release 1.0 is the
+current release.
+
 Release 1.0 of Frevo-MMU is the routed ASAP7 block ``frevo_mmu`` with its hand-off views,
 built from commit 782a080 by a ``make -k signoff`` from a clean checkout (run clean-3) and
 checked by ``signoff run signoff/frevo_mmu.toml --release`` on that build (run
@@ -90,3 +93,46 @@ The following items stay open in this release.
   22.9 ps at SS. The chip must keep that margin or time the block flat.
 - The DRC deck runs on 62 of the 308 windows that the sign-off command samples.
 - The control mutant 91 is argued equivalent and has no failing run.
+
+4. Release 1.1 (in Preparation)
+-------------------------------
+
+Release 1.1 adds the read-only identification register IDENT at AHB address 0x108, which
+reads 0x464D0101 (part number 0x464D, revision 1.1) with OKAY and no wait state in every
+state of the core domain (Frevo-MMU Interface, section 6.2). It is made as an ECO on the
+release 1.0 layout, with the RTL and bench changes as patches in ``eco/`` and the ECO's own
+sign-off configuration ``signoff/frevo_mmu_eco1.toml`` (Frevo-MMU Specification, section
+17). The ECO also adds 55 combinational spare cells in five clusters, and 16 tie pairs from
+which the revision bits can be changed in metal only.
+
+The development run eco-3 gave the following figures. The sign-off of the ECO failed on
+routing and DRC, so the figures are not signed off.
+
+.. table:: Release 1.1 figures of run eco-3
+
+   ================================  ==========================================
+   Figure                            Value
+   ================================  ==========================================
+   Rebuilt 1.0 database              netlist, placement and pins equal to
+                                     release-1, SPEF equal but for its date line
+   Cells added, removed, moved       167, 21 (gates left without a load), 0
+   Cells resized                     0
+   Nets rerouted                     231 by the sign-off count; the route listed
+                                     221 (215 changed, 6 kept nets released)
+   Setup at SS / hold at FF          +51.4 ps / +5.6 ps
+   Equivalence with the 1.1 RTL      pass
+   Bench, coverage, mutants          pass (IDENT checked in the ahb run)
+   Routing and DRC                   fail: 35 corner spacing errors between new
+                                     and kept wires, 44 well width errors
+   ================================  ==========================================
+
+The timing models are corrected from 1.1 on. OpenSTA's model writer leaves out the
+sign-off derate and the output pin wire, and gives the longest clock-to-output for the
+shortest. The views now hold a maximum and a minimum model for each corner, and the
+comparison of every port group on both clocks finds no arc more optimistic than the block
+(0.00 ps on 2,408 arcs at SS and at FF, run eco-3). The 1.0 models were up to 34.5 ps
+optimistic in setup, 23.3 ps in hold and 20.3 ps in minimum clock-to-output at SS.
+
+Open before the release: the kept-wire route must keep corner spacing to the kept wires
+(a third attempt), the well fix must be run, and one clean ``make signoff`` at a single
+commit and the release run of ``signoff/frevo_mmu_eco1.toml`` must pass.

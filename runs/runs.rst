@@ -26,6 +26,7 @@ worst hold slack over the corners repaired.
    eco-2          ECO, stopped     +40.0     0         +6.4       0         248    n/a      eco-2.rst
    clean-3        make signoff     +52.2     0         +5.6       0         0      51,144   clean-3.rst
    release-1      release run      +52.2     0         +5.6       0         0      51,144   release-1.rst
+   eco-3          ECO sign-off     +51.4     0         +5.6       0         56     51,290   eco-3.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
@@ -42,3 +43,8 @@ length and the excepted endpoints recorded again on the clean-2 build, and every
 recorded again on the clean-3 build. route-4 and eco-2 give the flow's own extracted
 timing with both corners loaded, and eco-2 its figures before the repair and the router's
 markers after it.
+
+eco-3 gives the sign-off figures of the release 1.1 ECO on the rebuilt release 1.0
+database (``signoff/frevo_mmu_eco1.toml``), and its cells are clean-3's with the 167 that
+the sign-off command counts as added and less the 21 it counts as removed. Its DRC count
+is the deck's 12 corner spacing and 44 well width errors; the router itself left none.

@@ -15,6 +15,24 @@ centre. Light blue is wiring on M2 to M4, blue on M5 and M6, and orange on M7.
 
 ## Status
 
+Release 1.1, which adds the identification register IDENT at AHB address 0x108 and spare
+cells as an ECO on the release 1.0 layout, is not signed off yet. Its RTL and bench change
+are patches in `eco/`, its netlist patch and kept-wire route are `flow/eco1.tcl` and
+`flow/eco_route_keep.tcl`, and its sign-off configuration is `signoff/frevo_mmu_eco1.toml`.
+In run `eco-3` (a development run on the rebuilt 1.0 database, whose netlist, placement
+and pins equal release 1.0's and whose SPEF differs only in its date line) the ECO added
+167 cells and removed 21, moved none and rerouted 231 nets. Equivalence with the
+resynthesised 1.1 RTL, the bench with the IDENT checks, coverage, mutants and timing in
+every mode and corner passed (setup +51.4 ps at SS, hold +5.6 ps at FF). The sign-off
+failed on 35 corner spacing errors between new and kept wires, which the kept-wire route
+does not see, and on 44 well width errors from empty sites, which the patch now fills. The
+two kept-wire attempts and their figures are in `runs/eco-3.rst`; a third, and the single
+clean `make signoff` and release run of 1.1, are still to come. The open items stand in
+`signoff/pending`. The picture of the ECO with its new cells marked is
+`doc/images/frevo_mmu_eco1_routed.png`. From 1.1 on the views carry a maximum and a minimum
+timing model at each corner, with the derate and the shortest clock-to-output paths that
+the 1.0 models left out.
+
 Release 1.0 of Frevo-MMU is built from commit 782a080 by run `clean-3`, a `make -k signoff`
 from a clean checkout, run as successive make calls on one build while the checkout
 advanced through commits that changed no input of a stage already run (its record in
@@ -29,7 +47,7 @@ walker registers its bucket compare operands in cycle 3 and loads a free fill en
 its slot, which took its fill paths from -11.1 ps to the positive side, and the block's
 worst setup path at SS is now an input port path at +52.2 ps. The flow holds the core at
 the frozen outline, and the macro clocks are balanced to the median flop arrival.
-`signoff/pending` is empty.
+`signoff/pending` held nothing for release 1.0.
 
 The following table gives the targets of the specification against the measured results.
 
@@ -77,14 +95,16 @@ estimates.
 
 Known weaknesses:
 
-- The ECO stage routes the whole block again (37 minutes at 12 threads). With the wires of
-  untouched nets kept, the router stopped twice on DRT-1231 and then kept 248 markers
-  between kept and new wires (`eco-2`), so keeping wires (`ECO_ROUTE=keep`) stays open.
+- The 1.0 ECO stage routes the whole block again (37 minutes at 12 threads). The 1.1 ECO
+  keeps the wires of untouched nets by routing the changed ones against them as special
+  wires, but that route breaks corner spacing to the kept wires (`eco-3`).
 - `l2_req_ready` passes a hold buffer and four gates before the L2 request address
   register. It is the worst setup path at SS (+52.2 ps) and the south input budget is the
   most used (555 of 600 ps).
-- The Liberty models leave the 5% derate out of their setup and hold values, so the chip
-  must keep that margin or time the block flat (Frevo-MMU Integration Notes).
+- The release 1.0 Liberty models leave the 5% derate out of their setup and hold values
+  and give the longest clock-to-output for the shortest. The 1.1 views correct both, but
+  their clock-to-output is exact only at the 10 fF of the comparison (a few ps off at
+  other loads, Frevo-MMU Integration Notes).
 - Mutant 91 of the control draw (the walker's table read request held high) is argued
   equivalent in the specification's test plan and has no failing run.
 - The DRC deck runs on the 62 windows of 308 that the command samples.
@@ -109,14 +129,18 @@ fails on a bad input, as does the mbist constraints' check of the collar select 
 |---|---|
 | `make synth`, `floorplan`, `place` | flow stages under `build/flow/`, a database after each |
 | `make cts`, `route`, `eco`, `final` | clock tree, routing, the ECO on the routed database, fill and GDS |
-| `make views` | hand-off views under `build/views/`: GDS, LEF abstract, Liberty at WC and BC, netlist, SPEF, final and per-mode SDC, scan description, manifest with sizes and SHA-256 |
+| `make views` | hand-off views under `build/views/`: GDS, LEF abstract, maximum and minimum Liberty at WC and BC, netlist, SPEF, final and per-mode SDC, scan description, manifest with sizes and SHA-256 |
 | `make check-abstract-case` | the abstract check on the LEF, and on a copy with one reserved M7 track blocked |
 | `make group-report`, `congestion-report` | worst setup and hold by path group and mode, layer use and worst-path detours of the final database |
 | `make handoff-figures` | the figures of the Integration Notes from the build; a missing figure fails it |
 | `make model` | the Murphi models of the walk protocol and the lookup pipeline |
 | `make reset-sim`, `reset-sim-case` | four-state reset simulation of the RTL in Icarus, and of a copy with a lost reset |
 | `make scan-sim`, `scan-sim-case` | scan shift simulation of the stitched netlist, and of a wrong chain list |
-| `make signoff` (with `-k`) | the flow to GDS, the sign-off command, the own scripts on the final netlist, the views, the BIST run logs, the routed, group and congestion reports, the abstract check and the hand-off figures (about two and a half hours at 12 threads) |
+| `make signoff` (with `-k`) | the flow to GDS, the sign-off command, the own scripts on the final netlist, the views, the BIST run logs, the routed, group and congestion reports, the abstract check and the hand-off figures, then the base comparison and the whole release 1.1 ECO with its sign-off (about three and a half hours at 12 threads, estimated from the stages of clean-3 and eco-3) |
+| `make eco1-src`, `eco1-synth` | release 1.1 sources (the 1.0 sources with the patches of `eco/`) and their synthesis |
+| `make eco1-patch`, `eco1-route`, `eco1-final` | the netlist patch on the 1.0 database, the kept-wire route and the final stage of the `eco1` variant |
+| `make eco1-signoff` | sign-off of release 1.1, own scripts on its netlist, its views in `build/views_eco1/` and its routed picture |
+| `make base-compare` | the rebuilt 1.0 database against the digests of release-1 |
 | `make ci` | the landing checks |
 
 The ECO stage (`make eco`) repairs the routed database and routes the whole block again.
