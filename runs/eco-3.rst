@@ -152,7 +152,18 @@ back, with the block's properties, and checks the held wires against the patched
 as well. A ``git pull`` in the build's checkout made the routed report's target start the
 route again, which was stopped before it wrote anything.
 
-Open: a third attempt at keeping wires must also keep corner spacing to the held wires, for
-instance by routing the nets of the corner spacing errors again in the rebuilt database,
-where every wire is a regular one. The release run of 1.1 (one clean ``make signoff`` at a
+A repair of attempt 2's result in a regular session (every wire a regular one, so that the
+router would see corner spacing) was tried as a start of a third attempt: ``global_route``
+then ``detailed_route`` on the routed result. It stopped before routing, since the global
+router makes no guides for nets that already have wires:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     0
+   [ERROR DRT-0626] Guide loading failed.
+
+It is not counted as an attempt. Open: a third attempt must keep corner spacing to the held
+wires, for instance by releasing, after a clean round, the held nets whose wires pass
+within the corner spacing of a new wire and routing again, or by giving the router guides
+for the routed nets so that it can repair the result as regular wiring. The release run of 1.1 (one clean ``make signoff`` at a
 single commit and ``--release``) has not been made.
