@@ -1546,3 +1546,22 @@ drives a register, port or macro.
 There are no spare flip-flops. A free flip-flop would be on no scan chain, which the scan
 check rejects, and a clocked one would be a new sink of the frozen clock tree. A metal-only
 fix can therefore change logic between registers, but cannot add a register stage.
+
+17.5 Route and Sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed nets are routed with every other wire kept. In a session read from the DEF,
+every other net is made a special net with its wires as special wires, which the router
+may not move. The changed nets are routed there, and their wiring is spliced into the
+patched DEF, from which the result is built and compared wire for wire with the patched
+database. If the router leaves markers against held wires after 10 iterations, the held
+nets that the markers name lose their wires and are routed with the changed nets, for at
+most three rounds. The router keeps spacing to held wires but not corner spacing, which
+the sign-off command's routing check and DRC deck find (run eco-3), so this route is not
+yet final.
+
+Release 1.1 is signed off with ``signoff/frevo_mmu_eco1.toml``, which includes the same
+limits as release 1.0 and adds the ECO's own goals: at most 200 cells added, none moved,
+and at most 240 nets rerouted. Its ``[frozen]`` table starts from the rebuilt 1.0
+database and keeps the ports, pins and their order, the outline, the placement of every
+1.0 cell and the clock tree. It lists the 21 gates that the patch removes.
