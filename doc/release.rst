@@ -133,6 +133,9 @@ comparison of every port group on both clocks finds no arc more optimistic than 
 (0.00 ps on 2,408 arcs at SS and at FF, run eco-3). The 1.0 models were up to 34.5 ps
 optimistic in setup, 23.3 ps in hold and 20.3 ps in minimum clock-to-output at SS.
 
+A rerun with the patch filling the sites of the removed gates (eco-4) had no well width
+error, and 31 corner spacing errors in the routing check and 6 in the DRC deck.
+
 Open before the release: the kept-wire route must keep corner spacing to the kept wires
-(a third attempt), the well fix must be run, and one clean ``make signoff`` at a single
-commit and the release run of ``signoff/frevo_mmu_eco1.toml`` must pass.
+(a third attempt), and one clean ``make signoff`` at a single commit and the release run
+of ``signoff/frevo_mmu_eco1.toml`` must pass.

@@ -113,8 +113,8 @@ mutants, slack in every mode and corner, crossings, LVS, power and IR drop. Four
   removed, 0 resized, 231 nets rerouted, within the goals of 200 and 240).
 - drc, well width: the 21 removed gates left empty sites, which broke the well in the
   AHB slave's rows (for instance three sites at x = 212.652 um in row 306). The patch now
-  fills what a removed gate leaves as it fills what a removed filler leaves. Not yet run
-  again.
+  fills what a removed gate leaves as it fills what a removed filler leaves. Run again in
+  eco-4, which had no well error.
 - drc and routing, corner spacing: 35 corner-to-corner spacing errors on M2 and M3, each
   between a new net and a held or released net (spare tie nets, the copied cones, the
   revision nets). The router keeps spacing to the held special wires but not corner

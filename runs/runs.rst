@@ -27,6 +27,7 @@ worst hold slack over the corners repaired.
    clean-3        make signoff     +52.2     0         +5.6       0         0      51,144   clean-3.rst
    release-1      release run      +52.2     0         +5.6       0         0      51,144   release-1.rst
    eco-3          ECO sign-off     +51.4     0         +5.6       0         56     51,290   eco-3.rst
+   eco-4          ECO, layout      n/a       n/a       n/a        0         6      51,290   eco-4.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
@@ -48,3 +49,5 @@ eco-3 gives the sign-off figures of the release 1.1 ECO on the rebuilt release 1
 database (``signoff/frevo_mmu_eco1.toml``), and its cells are clean-3's with the 167 that
 the sign-off command counts as added and less the 21 it counts as removed. Its DRC count
 is the deck's 12 corner spacing and 44 well width errors; the router itself left none.
+eco-4 ran only the placement, frozen, routing and DRC checks, and its DRC count is the
+deck's 6 corner spacing errors.

@@ -25,8 +25,9 @@ and pins equal release 1.0's and whose SPEF differs only in its date line) the E
 resynthesised 1.1 RTL, the bench with the IDENT checks, coverage, mutants and timing in
 every mode and corner passed (setup +51.4 ps at SS, hold +5.6 ps at FF). The sign-off
 failed on 35 corner spacing errors between new and kept wires, which the kept-wire route
-does not see, and on 44 well width errors from empty sites, which the patch now fills. The
-two kept-wire attempts and their figures are in `runs/eco-3.rst`; a third, and the single
+does not see, and on 44 well width errors from empty sites. With the patch filling those
+sites (run `eco-4`) the well errors are gone and 31 corner spacing errors remain. The
+two kept-wire attempts and their figures are in `runs/eco-3.rst` and `runs/eco-4.rst`; a third, and the single
 clean `make signoff` and release run of 1.1, are still to come. The open items stand in
 `signoff/pending`. The picture of the ECO with its new cells marked is
 `doc/images/frevo_mmu_eco1_routed.png`. From 1.1 on the views carry a maximum and a minimum
