@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
 utl::report "ECO1 fillers removed for placement: [dict size $fillers]"
 
 # ---------------------------------------------------------------------------
-# Helpers for new cells
+# New cells, nets and pins
 # ---------------------------------------------------------------------------
 
 set added {}
