@@ -119,7 +119,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Pytho
 
 ## Use
 
-The test command is `bash .ci/run`, which took 17 minutes on this machine at commit 681e2ac, beside an ECO route. It runs the
+The test command is `bash .ci/run`, which took 14 minutes on this machine at commit 277ff0c. It runs the
 design, bench, coverage and mutant checks in the background while it synthesizes,
 floorplans and places the block through global placement. It then holds the placed design
 to its constraints (`signoff --early`) and floorplan targets, runs the four-state reset
