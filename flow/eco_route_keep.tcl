@@ -31,6 +31,8 @@ set clock_list    $work_dir/eco_clock_nets.txt
 set drc_report    $work_dir/eco_route_drc.rpt
 set blocking_list $work_dir/eco_blocking_nets.txt
 set released_list $work_dir/eco_released_nets.txt
+set check_list    $work_dir/eco_check_nets.txt
+set check_report  $work_dir/eco_check.txt
 
 set step [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : "all"}]
 set step_start [clock seconds]
@@ -677,6 +679,159 @@ proc build_result {} {
 }
 
 # ---------------------------------------------------------------------------
+# Check: the router's own rule check on the built result
+# ---------------------------------------------------------------------------
+
+# Held nets are special wires during the route, and the router keeps plain
+# spacing to special wires but not corner spacing (run eco-4: 31 corner
+# spacing errors, each between a routed and a held net). Once the result is
+# built, every net is a regular net again, and the router's rule check sees
+# those corners. It runs on boxes around the routed nets' wires; each held
+# net that a marker pairs with a routed net is named for release.
+proc wire_box {wire} {
+    set iterator [odb::dbWirePathItr]
+    set path     [odb::dbWirePath]
+    set segment  [odb::dbWirePathShape]
+    set box {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $segment]} {
+            set shape [$segment cget -shape]
+            set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {$box eq {}} {
+                set box $rect
+            } else {
+                lassign $box x1 y1 x2 y2
+                lassign $rect a1 b1 a2 b2
+                set box [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] \
+                    [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+            }
+        }
+    }
+    return $box
+}
+
+proc merge_boxes {boxes} {
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set out {}
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            set joined 0
+            for {set i 0} {$i < [llength $out]} {incr i} {
+                lassign [lindex $out $i] a1 b1 a2 b2
+                if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+                    lset out $i [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] \
+                        [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+                    set joined 1
+                    set merged 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend out $box
+            }
+        }
+        set boxes $out
+    }
+    return $boxes
+}
+
+proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
+proc check_result {} {
+    read_db $::result_odb
+    set block [ord::get_db_block]
+    if {[$block getGCellGrid] eq "NULL"} {
+        error "ECO: $::result_odb has no gcell grid for the rule check"
+    }
+    set listed [dict create]
+    foreach name [read_names $::net_list] {
+        set net [find_net $block $name]
+        if {$net eq "NULL"} {
+            error "ECO: net $name is missing from $::result_odb"
+        }
+        dict set listed [$net getName] $net
+    }
+
+    # A micron around each routed net's wires
+    set margin [$block getDbUnitsPerMicron]
+    set boxes {}
+    dict for {name net} $listed {
+        if {[set wire [$net getWire]] eq "NULL"} {
+            continue
+        }
+        lassign [wire_box $wire] x1 y1 x2 y2
+        lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+            [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+    set boxes [merge_boxes $boxes]
+    utl::report "ECO check: [dict size $listed] routed nets in [llength $boxes] boxes"
+
+    set markers 0
+    set held [dict create]
+    set lines {}
+    set index 0
+    foreach box $boxes {
+        set report $::work_dir/eco_check_box$index.rpt
+        file delete -force $report
+        drt::check_drc -box $box -output_file $report -marker_name eco_check_$index
+        if {![file exists $report]} {
+            error "ECO: the rule check wrote no $report"
+        }
+        set stream [open $report]
+        set text [read $stream]
+        close $stream
+        set type ""
+        foreach line [split $text \n] {
+            if {[regexp {^violation type: (.*)$} $line -> type]} {
+                continue
+            }
+            if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+                set names {}
+                foreach source [split [string trim $sources]] {
+                    if {[regexp {^net:(.+)$} $source -> name]} {
+                        set net [find_net $block $name]
+                        if {$net eq "NULL"} {
+                            error "ECO: the rule check names net $name, which is not in the database"
+                        }
+                        lappend names [$net getName]
+                    }
+                }
+                set routed [lmap name $names { expr {[dict exists $listed $name] ? $name : [continue]} }]
+                if {[llength $routed] > 0} {
+                    incr markers
+                    lappend lines "$type: [join $names { and }]"
+                    foreach name $names {
+                        set net [$block findNet $name]
+                        if {![dict exists $listed $name] && [$net getSigType] ni {POWER GROUND}} {
+                            dict set held $name 1
+                        }
+                    }
+                }
+                continue
+            }
+        }
+        incr index
+    }
+    set stream [open $::check_list w]
+    puts $stream [join [dict keys $held] \n]
+    close $stream
+    set stream [open $::check_report w]
+    puts $stream "markers $markers"
+    puts $stream [join $lines \n]
+    close $stream
+    utl::report "ECO check: $markers markers on routed nets, [dict size $held] held nets among them: [dict keys $held]"
+}
+
+# ---------------------------------------------------------------------------
 # Steps
 # ---------------------------------------------------------------------------
 
@@ -684,47 +839,77 @@ switch $step {
     export { export_patched }
     route  { route_changed }
     build  { build_result }
+    check  { check_result }
     all {
         set total_start [clock seconds]
         export_patched
         eco_step "export"
 
-        # ECO_RELEASE_ROUNDS > 0 lets held nets that a marker names lose
-        # their wires and be routed again, for at most that many rounds.
-        # Their names go to the released list, and the comparison then
-        # treats them as listed nets.
+        # ECO_RELEASE_ROUNDS > 0 lets held nets that a router marker names
+        # lose their wires and be routed again, for at most that many rounds.
+        # ECO_CHECK_ROUNDS > 0 does the same for held nets that the rule
+        # check of the built result pairs with a routed net. Released names
+        # go to the released list, and the comparison then treats them as
+        # listed nets.
         set rounds [expr {[info exists ::env(ECO_RELEASE_ROUNDS)] ? $::env(ECO_RELEASE_ROUNDS) : 0}]
+        set checks [expr {[info exists ::env(ECO_CHECK_ROUNDS)] ? $::env(ECO_CHECK_ROUNDS) : 0}]
         set released {}
-        for {set round 0} {1} {incr round} {
-            # A pin under held wires keeps its marker however long the router
-            # works on it, so a round that may still release stops after 10
-            # iterations.
-            if {$round < $rounds} {
-                set ::env(ECO_ROUTE_ITERATIONS) 10
-            } else {
-                unset -nocomplain ::env(ECO_ROUTE_ITERATIONS)
+        set sessions 0
+        for {set check 0} {1} {incr check} {
+            for {set round 0} {1} {incr round} {
+                # A pin under held wires keeps its marker however long the
+                # router works on it, so a round that may still release stops
+                # after 10 iterations.
+                if {$round < $rounds} {
+                    set ::env(ECO_ROUTE_ITERATIONS) 10
+                } else {
+                    unset -nocomplain ::env(ECO_ROUTE_ITERATIONS)
+                }
+                file delete -force $blocking_list
+                incr sessions
+                if {![catch {openroad_session route route_$sessions} message]} {
+                    break
+                }
+                set blocking [expr {[file exists $blocking_list] ? [read_names $blocking_list] : {}}]
+                if {$round >= $rounds || [llength $blocking] == 0} {
+                    error $message
+                }
+                lappend released {*}$blocking
+                set stream [open $net_list a]
+                puts $stream [join $blocking \n]
+                close $stream
+                utl::report "ECO release: round [expr {$round + 1}] releases [llength $blocking] held nets: $blocking"
             }
-            file delete -force $blocking_list
-            if {![catch {openroad_session route route_[expr {$round + 1}]} message]} {
+            set stream [open $released_list w]
+            puts $stream [join $released \n]
+            close $stream
+            run_session splice [splice_command splice $patched_def $routed_def $net_list $spliced_def]
+            eco_step "route and splice"
+            openroad_session build build_[expr {$check + 1}]
+            eco_step "build"
+            if {$checks == 0} {
                 break
             }
-            set blocking [expr {[file exists $blocking_list] ? [read_names $blocking_list] : {}}]
-            if {$round >= $rounds || [llength $blocking] == 0} {
-                error $message
-            }
-            lappend released {*}$blocking
-            set stream [open $net_list a]
-            puts $stream [join $blocking \n]
+            openroad_session check check_[expr {$check + 1}]
+            eco_step "rule check"
+            set stream [open $check_report]
+            regexp {^markers (\d+)} [read $stream] -> markers
             close $stream
-            utl::report "ECO release: round [expr {$round + 1}] releases [llength $blocking] held nets: $blocking"
+            set held [read_names $check_list]
+            if {$markers == 0} {
+                utl::report "ECO check: no marker on routed nets"
+                break
+            }
+            if {$check + 1 >= $checks || [llength $held] == 0} {
+                utl::warn ECO 1 "$markers markers on routed nets remain after [expr {$check + 1}] checks, see $check_report"
+                break
+            }
+            lappend released {*}$held
+            set stream [open $net_list a]
+            puts $stream [join $held \n]
+            close $stream
+            utl::report "ECO release: check [expr {$check + 1}] releases [llength $held] held nets: $held"
         }
-        set stream [open $released_list w]
-        puts $stream [join $released \n]
-        close $stream
-        run_session splice [splice_command splice $patched_def $routed_def $net_list $spliced_def]
-        eco_step "route and splice"
-        openroad_session build build
-        eco_step "build"
         utl::report [format "ECO route with held wires done in %.1f min, %d held nets released: %s" \
             [expr {([clock seconds] - $total_start) / 60.0}] [llength $released] $::env(ECO_ROUTED_ODB)]
     }

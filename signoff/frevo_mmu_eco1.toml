@@ -38,9 +38,13 @@ max    = 200
 figure = "cells_moved"
 max    = 0
 
+# The changed nets (215), the held nets that the router's markers release
+# and the held nets that the rule check of the built route pairs with a
+# changed net at a corner (28 in run eco-4's route) are rerouted; every other
+# net keeps its wires.
 [[goal]]
 figure = "nets_rerouted"
-max    = 240
+max    = 300
 
 # ---------------------------------------------------------------------------
 # Modes
