@@ -80,9 +80,14 @@ eco1-route: $(ECO1_ROUTED)
 
 # With every other net held, the router kept 6 to 28 markers against held
 # wires over 55 iterations (run eco-3), so held nets that a marker names lose
-# their wires and are routed again, in up to three rounds.
+# their wires and are routed again, in up to three rounds. The router does
+# not see corner spacing to held wires (run eco-4), so the built route gets
+# the router's rule check, and the changed nets are routed again with an
+# obstruction at each corner that it finds, in up to four checks; where the
+# router cannot pass an obstruction, the held net at that corner is released
+# (runs eco-5 and eco-6).
 $(ECO1_ROUTED): $(ECO1_PATCHED) flow/eco_route_keep.tcl flow/eco_splice.py
-	ECO_RELEASE_ROUNDS=3 ECO_CHECK_ROUNDS=3 ECO_PATCHED_ODB=$(ECO1_PATCHED) ECO_ROUTE_NETS=$(ECO1_RESULTS)/6_0_eco1_nets.txt \
+	ECO_RELEASE_ROUNDS=3 ECO_CHECK_ROUNDS=4 ECO_CHECK_ACTION=block ECO_PATCHED_ODB=$(ECO1_PATCHED) ECO_ROUTE_NETS=$(ECO1_RESULTS)/6_0_eco1_nets.txt \
 	  ECO_WORK_DIR=$(ECO1_RESULTS)/route ECO_ROUTED_ODB=$@ \
 	  $(ECO1_ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_keep.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
 	cp $(ECO1_RESULTS)/6_0_base.sdc $(ECO1_RESULTS)/6_1_fill.sdc
@@ -111,8 +116,11 @@ ECO1_VIEWS   = $(CURDIR)/$(BUILD)/views_eco1
 
 eco1-signoff: eco1-signoff-command eco1-signoff-scripts eco1-views eco1-bist-log eco1-route-report
 
+# ECO1_SIGNOFF_FLAGS=--record renews the ECO's rows of runs/signoff.csv
+ECO1_SIGNOFF_FLAGS ?=
+
 eco1-signoff-command: $(ECO1_FINAL) eco1-src
-	signoff run $(ECO1_CONFIG) -j 12 --out $(BUILD)/signoff/frevo_mmu_eco1
+	signoff run $(ECO1_CONFIG) -j 12 $(ECO1_SIGNOFF_FLAGS) --out $(BUILD)/signoff/frevo_mmu_eco1
 
 # The ECO adds no flip-flop, so the chains are the release 1.0 ones
 eco1-signoff-scripts: $(ECO1_FINAL)

@@ -33,6 +33,9 @@ set blocking_list $work_dir/eco_blocking_nets.txt
 set released_list $work_dir/eco_released_nets.txt
 set check_list    $work_dir/eco_check_nets.txt
 set check_report  $work_dir/eco_check.txt
+set check_boxes   $work_dir/eco_check_boxes.txt
+set blockage_list $work_dir/eco_blockages.txt
+set blocking_boxes $work_dir/eco_blocking_boxes.txt
 
 set step [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : "all"}]
 set step_start [clock seconds]
@@ -315,6 +318,28 @@ proc route_changed {} {
         utl::report "ECO route: $reserved M7 obstructions read"
     }
 
+    # Where the rule check of an earlier round found a changed net at a
+    # corner of a held one, an obstruction covers the gap between the two
+    # corners, widened by ECO_BLOCKAGE_MARGIN on each side, so that the
+    # changed net keeps its distance there. The obstructions exist only in
+    # this session; the splice takes nothing but the changed nets' wiring.
+    if {[file exists $::blockage_list]} {
+        set tech   [ord::get_db_tech]
+        set margin [expr {[info exists ::env(ECO_BLOCKAGE_MARGIN)] ? $::env(ECO_BLOCKAGE_MARGIN) : 10}]
+        set count 0
+        foreach line [read_names $::blockage_list] {
+            lassign $line layer x1 y1 x2 y2
+            set tech_layer [$tech findLayer $layer]
+            if {$tech_layer eq "NULL" || [llength $line] != 6} {
+                error "ECO: obstruction not understood: $line"
+            }
+            odb::dbObstruction_create $block $tech_layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+            incr count
+        }
+        utl::report "ECO route: $count obstructions at corners of held wires, margin $margin"
+    }
+
     # Listed nets that arrive with wires were released in an earlier round
     foreach name $listed {
         set net [$block findNet $name]
@@ -393,6 +418,27 @@ proc route_changed {} {
         close $stream
         set stream [open $::blocking_list w]
         puts $stream [join [dict keys $blocking] \n]
+        close $stream
+
+        # Markers against an obstruction of the rule check, by layer and box
+        set boxes {}
+        set scale [$block getDbUnitsPerMicron]
+        set stream [open $::drc_report]
+        set obstruction 0
+        foreach line [split [read $stream] \n] {
+            if {[regexp {^\s*srcs: (.*)$} $line -> names]} {
+                set obstruction [string match "*obstruction:*" $names]
+            } elseif {[regexp {^\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)$} $line -> x1 y1 x2 y2 layer]} {
+                if {$obstruction} {
+                    lappend boxes [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {
+                        expr {round($value * $scale)} }]]
+                }
+                set obstruction 0
+            }
+        }
+        close $stream
+        set stream [open $::blocking_boxes w]
+        puts $stream [join $boxes \n]
         close $stream
         error "ECO: the detailed router left $markers markers, see $::drc_report;\
             held nets among them: [dict keys $blocking]"
@@ -778,6 +824,7 @@ proc check_result {} {
     set markers 0
     set held [dict create]
     set lines {}
+    set corners {}
     set index 0
     foreach box $boxes {
         set report $::work_dir/eco_check_box$index.rpt
@@ -790,9 +837,22 @@ proc check_result {} {
         set text [read $stream]
         close $stream
         set type ""
+        set pending {}
         foreach line [split $text \n] {
             if {[regexp {^violation type: (.*)$} $line -> type]} {
                 continue
+            }
+            if {[regexp {^\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)$} $line -> x1 y1 x2 y2 layer]} {
+                if {$pending ne ""} {
+                    set scale [$block getDbUnitsPerMicron]
+                    lappend corners [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {
+                        expr {round($value * $scale)} }] $pending]
+                    set pending ""
+                }
+                continue
+            }
+            if {[string match "*bbox =*" $line]} {
+                error "ECO: rule check line not understood: $line"
             }
             if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
                 set names {}
@@ -813,7 +873,15 @@ proc check_result {} {
                         set net [$block findNet $name]
                         if {![dict exists $listed $name] && [$net getSigType] ni {POWER GROUND}} {
                             dict set held $name 1
+                            set pending $name
                         }
+                    }
+                    # A marker that names one routed net alone lies against
+                    # a shape of no other signal net (a supply wire, an
+                    # obstruction or the net itself); it gets an obstruction
+                    # too.
+                    if {[llength $names] == 1} {
+                        set pending -
                     }
                 }
                 continue
@@ -824,11 +892,14 @@ proc check_result {} {
     set stream [open $::check_list w]
     puts $stream [join [dict keys $held] \n]
     close $stream
+    set stream [open $::check_boxes w]
+    puts $stream [join $corners \n]
+    close $stream
     set stream [open $::check_report w]
     puts $stream "markers $markers"
     puts $stream [join $lines \n]
     close $stream
-    utl::report "ECO check: $markers markers on routed nets, [dict size $held] held nets among them: [dict keys $held]"
+    utl::report "ECO check: $markers markers on routed nets, [dict size $held] held nets among them: [join [dict keys $held]]"
 }
 
 # ---------------------------------------------------------------------------
@@ -847,12 +918,19 @@ switch $step {
 
         # ECO_RELEASE_ROUNDS > 0 lets held nets that a router marker names
         # lose their wires and be routed again, for at most that many rounds.
-        # ECO_CHECK_ROUNDS > 0 does the same for held nets that the rule
-        # check of the built result pairs with a routed net. Released names
-        # go to the released list, and the comparison then treats them as
-        # listed nets.
+        # ECO_CHECK_ROUNDS > 0 runs the rule check on the built result, and
+        # for at most that many rounds either releases the held nets that it
+        # pairs with a routed net (ECO_CHECK_ACTION release), or, by default,
+        # routes the changed nets again with an obstruction at each such
+        # corner (block). Released names go to the released list, and the
+        # comparison then treats them as listed nets.
         set rounds [expr {[info exists ::env(ECO_RELEASE_ROUNDS)] ? $::env(ECO_RELEASE_ROUNDS) : 0}]
         set checks [expr {[info exists ::env(ECO_CHECK_ROUNDS)] ? $::env(ECO_CHECK_ROUNDS) : 0}]
+        set action [expr {[info exists ::env(ECO_CHECK_ACTION)] ? $::env(ECO_CHECK_ACTION) : "block"}]
+        if {$action ni {block release}} {
+            error "ECO: ECO_CHECK_ACTION is block or release, not $action"
+        }
+        file delete -force $blockage_list
         set released {}
         set sessions 0
         for {set check 0} {1} {incr check} {
@@ -865,20 +943,54 @@ switch $step {
                 } else {
                     unset -nocomplain ::env(ECO_ROUTE_ITERATIONS)
                 }
-                file delete -force $blocking_list
+                file delete -force $blocking_list $blocking_boxes
                 incr sessions
                 if {![catch {openroad_session route route_$sessions} message]} {
                     break
                 }
                 set blocking [expr {[file exists $blocking_list] ? [read_names $blocking_list] : {}}]
-                if {$round >= $rounds || [llength $blocking] == 0} {
+
+                # An obstruction that the router cannot route around, such as
+                # one beside a pin, is dropped, and the held net at its corner
+                # is released instead.
+                set dropped 0
+                if {[file exists $blocking_boxes] && [file exists $blockage_list]} {
+                    set margin [expr {[info exists ::env(ECO_BLOCKAGE_MARGIN)] ? $::env(ECO_BLOCKAGE_MARGIN) : 10}]
+                    set marked [read_names $blocking_boxes]
+                    set kept {}
+                    foreach line [read_names $blockage_list] {
+                        lassign $line layer x1 y1 x2 y2 held
+                        set hit 0
+                        foreach box $marked {
+                            lassign $box other a1 b1 a2 b2
+                            if {$other eq $layer && $a1 <= $x2 + $margin && $x1 - $margin <= $a2
+                                && $b1 <= $y2 + $margin && $y1 - $margin <= $b2} {
+                                set hit 1
+                                break
+                            }
+                        }
+                        if {!$hit} {
+                            lappend kept $line
+                            continue
+                        }
+                        incr dropped
+                        if {$held ne "-" && $held ni $blocking} {
+                            lappend blocking $held
+                        }
+                    }
+                    set stream [open $blockage_list w]
+                    puts $stream [join $kept \n]
+                    close $stream
+                    utl::report "ECO release: $dropped obstructions in the router's way dropped"
+                }
+                if {$round >= $rounds || ([llength $blocking] == 0 && $dropped == 0)} {
                     error $message
                 }
                 lappend released {*}$blocking
                 set stream [open $net_list a]
                 puts $stream [join $blocking \n]
                 close $stream
-                utl::report "ECO release: round [expr {$round + 1}] releases [llength $blocking] held nets: $blocking"
+                utl::report "ECO release: round [expr {$round + 1}] releases [llength $blocking] held nets: [join $blocking]"
             }
             set stream [open $released_list w]
             puts $stream [join $released \n]
@@ -904,11 +1016,19 @@ switch $step {
                 utl::warn ECO 1 "$markers markers on routed nets remain after [expr {$check + 1}] checks, see $check_report"
                 break
             }
-            lappend released {*}$held
-            set stream [open $net_list a]
-            puts $stream [join $held \n]
-            close $stream
-            utl::report "ECO release: check [expr {$check + 1}] releases [llength $held] held nets: $held"
+            if {$action eq "release"} {
+                lappend released {*}$held
+                set stream [open $net_list a]
+                puts $stream [join $held \n]
+                close $stream
+                utl::report "ECO release: check [expr {$check + 1}] releases [llength $held] held nets: [join $held]"
+            } else {
+                set corners [read_names $check_boxes]
+                set stream [open $blockage_list a]
+                puts $stream [join $corners \n]
+                close $stream
+                utl::report "ECO check [expr {$check + 1}]: [llength $corners] obstructions added for the next route"
+            }
         }
         utl::report [format "ECO route with held wires done in %.1f min, %d held nets released: %s" \
             [expr {([clock seconds] - $total_start) / 60.0}] [llength $released] $::env(ECO_ROUTED_ODB)]
