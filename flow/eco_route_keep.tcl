@@ -22,6 +22,8 @@ set work_dir    [file normalize $::env(ECO_WORK_DIR)]
 file mkdir $work_dir
 
 set patched_def   $work_dir/eco_patched.def
+set route_def     $work_dir/eco_route_input.def
+set route_list    $work_dir/eco_route_list.txt
 set routed_def    $work_dir/eco_routed.def
 set spliced_def   $work_dir/eco_spliced.def
 set result_def    $work_dir/eco_result.def
@@ -32,6 +34,7 @@ set drc_report    $work_dir/eco_route_drc.rpt
 set blocking_list $work_dir/eco_blocking_nets.txt
 set released_list $work_dir/eco_released_nets.txt
 set check_list    $work_dir/eco_check_nets.txt
+set check_routed  $work_dir/eco_check_routed.txt
 set check_report  $work_dir/eco_check.txt
 set check_boxes   $work_dir/eco_check_boxes.txt
 set blockage_list $work_dir/eco_blockages.txt
@@ -94,6 +97,23 @@ proc openroad_session {step log} {
     set ::env(ECO_ROUTE_STEP) $step
     set executable [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
     run_session $log [list $executable -exit -no_splash -threads [ord::thread_count] $::script_file]
+}
+
+# Appends to a list file the names that it lacks, and returns those
+proc add_names {file names} {
+    set present [expr {[file exists $file] ? [read_names $file] : {}}]
+    set added {}
+    foreach name $names {
+        if {$name ni $present && $name ni $added} {
+            lappend added $name
+        }
+    }
+    if {[llength $added] > 0} {
+        set stream [open $file a]
+        puts $stream [join $added \n]
+        close $stream
+    }
+    return $added
 }
 
 proc splice_command {mode args} {
@@ -288,9 +308,9 @@ proc route_changed {} {
         }
     }
     read_libraries
-    read_def $::patched_def
+    read_def $::route_def
     set block [ord::get_db_block]
-    set listed [read_names $::net_list]
+    set listed [read_names $::route_list]
 
     # The global router takes a net for a clock net only if timing traces a
     # clock to it, so the clock ports get clocks when a clock net is listed.
@@ -340,17 +360,18 @@ proc route_changed {} {
         utl::report "ECO route: $count obstructions at corners of held wires, margin $margin"
     }
 
-    # Listed nets that arrive with wires were released in an earlier round
+    # Nets to route that arrive with wires were released in an earlier round,
+    # or routed in an earlier check round
     foreach name $listed {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-            error "ECO: net $name is missing from $::patched_def"
+            error "ECO: net $name is missing from $::route_def"
         }
         if {[set wire [$net getWire]] ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    hold_wires $block [def_patches $::patched_def]
+    hold_wires $block [def_patches $::route_def]
     set routed 0
     foreach net [$block getNets] {
         if {[is_signal $net] && [pin_count $net] > 1} {
@@ -823,6 +844,7 @@ proc check_result {} {
 
     set markers 0
     set held [dict create]
+    set involved [dict create]
     set lines {}
     set corners {}
     set index 0
@@ -868,6 +890,9 @@ proc check_result {} {
                 set routed [lmap name $names { expr {[dict exists $listed $name] ? $name : [continue]} }]
                 if {[llength $routed] > 0} {
                     incr markers
+                    foreach name $routed {
+                        dict set involved $name 1
+                    }
                     lappend lines "$type: [join $names { and }]"
                     foreach name $names {
                         set net [$block findNet $name]
@@ -891,6 +916,9 @@ proc check_result {} {
     }
     set stream [open $::check_list w]
     puts $stream [join [dict keys $held] \n]
+    close $stream
+    set stream [open $::check_routed w]
+    puts $stream [join [dict keys $involved] \n]
     close $stream
     set stream [open $::check_boxes w]
     puts $stream [join $corners \n]
@@ -919,11 +947,12 @@ switch $step {
         # ECO_RELEASE_ROUNDS > 0 lets held nets that a router marker names
         # lose their wires and be routed again, for at most that many rounds.
         # ECO_CHECK_ROUNDS > 0 runs the rule check on the built result, and
-        # for at most that many rounds either releases the held nets that it
-        # pairs with a routed net (ECO_CHECK_ACTION release), or, by default,
-        # routes the changed nets again with an obstruction at each such
-        # corner (block). Released names go to the released list, and the
-        # comparison then treats them as listed nets.
+        # for at most that many rounds routes again only the routed nets that
+        # its markers name, from the built result, with every other wire held:
+        # by default with an obstruction at each marker (ECO_CHECK_ACTION
+        # block), or with the held nets at the markers released (release).
+        # Released names go to the released list, and the comparison then
+        # treats them as listed nets.
         set rounds [expr {[info exists ::env(ECO_RELEASE_ROUNDS)] ? $::env(ECO_RELEASE_ROUNDS) : 0}]
         set checks [expr {[info exists ::env(ECO_CHECK_ROUNDS)] ? $::env(ECO_CHECK_ROUNDS) : 0}]
         set action [expr {[info exists ::env(ECO_CHECK_ACTION)] ? $::env(ECO_CHECK_ACTION) : "block"}]
@@ -931,20 +960,26 @@ switch $step {
             error "ECO: ECO_CHECK_ACTION is block or release, not $action"
         }
         file delete -force $blockage_list
+        file copy -force $patched_def $route_def
+        file copy -force $net_list $route_list
         set released {}
         set sessions 0
         for {set check 0} {1} {incr check} {
+            set full 0
             for {set round 0} {1} {incr round} {
                 # A pin under held wires keeps its marker however long the
                 # router works on it, so a round that may still release stops
-                # after 10 iterations.
-                if {$round < $rounds} {
+                # after 10 iterations. If such a round leaves markers that
+                # name nothing to release, the router takes all its
+                # iterations in the next.
+                if {$round < $rounds && !$full} {
                     set ::env(ECO_ROUTE_ITERATIONS) 10
                 } else {
                     unset -nocomplain ::env(ECO_ROUTE_ITERATIONS)
                 }
                 file delete -force $blocking_list $blocking_boxes
                 incr sessions
+                utl::report "ECO route $sessions: [llength [read_names $route_list]] nets to route"
                 if {![catch {openroad_session route route_$sessions} message]} {
                     break
                 }
@@ -983,19 +1018,23 @@ switch $step {
                     close $stream
                     utl::report "ECO release: $dropped obstructions in the router's way dropped"
                 }
-                if {$round >= $rounds || ([llength $blocking] == 0 && $dropped == 0)} {
+                if {$round >= $rounds || $full} {
                     error $message
                 }
+                if {[llength $blocking] == 0 && $dropped == 0} {
+                    set full 1
+                    utl::report "ECO route: nothing to release; the next route takes every iteration"
+                    continue
+                }
+                add_names $route_list $blocking
+                set blocking [add_names $net_list $blocking]
                 lappend released {*}$blocking
-                set stream [open $net_list a]
-                puts $stream [join $blocking \n]
-                close $stream
                 utl::report "ECO release: round [expr {$round + 1}] releases [llength $blocking] held nets: [join $blocking]"
             }
             set stream [open $released_list w]
             puts $stream [join $released \n]
             close $stream
-            run_session splice [splice_command splice $patched_def $routed_def $net_list $spliced_def]
+            run_session splice [splice_command splice $route_def $routed_def $route_list $spliced_def]
             eco_step "route and splice"
             openroad_session build build_[expr {$check + 1}]
             eco_step "build"
@@ -1007,28 +1046,36 @@ switch $step {
             set stream [open $check_report]
             regexp {^markers (\d+)} [read $stream] -> markers
             close $stream
-            set held [read_names $check_list]
+            set held    [read_names $check_list]
+            set corners [read_names $check_boxes]
+            set again   [read_names $check_routed]
             if {$markers == 0} {
                 utl::report "ECO check: no marker on routed nets"
                 break
             }
-            if {$check + 1 >= $checks || [llength $held] == 0} {
+            if {$check + 1 >= $checks || ($action eq "release" && [llength $held] == 0)
+                || ($action eq "block" && [llength $corners] == 0)} {
                 utl::warn ECO 1 "$markers markers on routed nets remain after [expr {$check + 1}] checks, see $check_report"
                 break
             }
+
+            # The next round starts from the built result, and routes only
+            # the nets at the markers.
+            file copy -force $result_def $route_def
             if {$action eq "release"} {
+                set held [add_names $net_list $held]
                 lappend released {*}$held
-                set stream [open $net_list a]
-                puts $stream [join $held \n]
-                close $stream
+                lappend again {*}$held
                 utl::report "ECO release: check [expr {$check + 1}] releases [llength $held] held nets: [join $held]"
             } else {
-                set corners [read_names $check_boxes]
                 set stream [open $blockage_list a]
                 puts $stream [join $corners \n]
                 close $stream
                 utl::report "ECO check [expr {$check + 1}]: [llength $corners] obstructions added for the next route"
             }
+            set stream [open $route_list w]
+            puts $stream [join [lsort -unique $again] \n]
+            close $stream
         }
         utl::report [format "ECO route with held wires done in %.1f min, %d held nets released: %s" \
             [expr {([clock seconds] - $total_start) / 60.0}] [llength $released] $::env(ECO_ROUTED_ODB)]

@@ -28,6 +28,8 @@ worst hold slack over the corners repaired.
    release-1      release run      +52.2     0         +5.6       0         0      51,144   release-1.rst
    eco-3          ECO sign-off     +51.4     0         +5.6       0         56     51,290   eco-3.rst
    eco-4          ECO, layout      n/a       n/a       n/a        0         6      51,290   eco-4.rst
+   eco-5          ECO route        n/a       n/a       n/a        n/a       30     51,290   eco-5.rst
+   eco-6          ECO route        n/a       n/a       n/a        n/a       22     51,290   eco-6.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
@@ -51,3 +53,6 @@ the sign-off command counts as added and less the 21 it counts as removed. Its D
 is the deck's 12 corner spacing and 44 well width errors; the router itself left none.
 eco-4 ran only the placement, frozen, routing and DRC checks, and its DRC count is the
 deck's 6 corner spacing errors.
+eco-5 and eco-6 tried a third and a fourth kept-wire route and were stopped; their DRC
+counts are the router's own rule check (markers on routed nets after the second check),
+and the sign-off command did not run on them.
