@@ -441,20 +441,34 @@ proc route_changed {} {
         puts $stream [join [dict keys $blocking] \n]
         close $stream
 
-        # Markers against an obstruction of the rule check, by layer and box
+        # Markers by layer and box, with the reach within which they point
+        # at an obstruction of the rule check: none for a marker against an
+        # obstruction, ECO_BLOCKAGE_REACH on any layer for one that names
+        # neither an obstruction nor a held net to release (such as a
+        # changed net pressed against a supply wire by an obstruction).
+        set reach [expr {[info exists ::env(ECO_BLOCKAGE_REACH)] ? $::env(ECO_BLOCKAGE_REACH) : 500}]
         set boxes {}
         set scale [$block getDbUnitsPerMicron]
         set stream [open $::drc_report]
-        set obstruction 0
+        set kind ""
         foreach line [split [read $stream] \n] {
             if {[regexp {^\s*srcs: (.*)$} $line -> names]} {
-                set obstruction [string match "*obstruction:*" $names]
-            } elseif {[regexp {^\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)$} $line -> x1 y1 x2 y2 layer]} {
-                if {$obstruction} {
-                    lappend boxes [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {
-                        expr {round($value * $scale)} }]]
+                set kind near
+                if {[string match "*obstruction:*" $names]} {
+                    set kind obstruction
                 }
-                set obstruction 0
+                foreach source [split [string trim $names]] {
+                    if {[regexp {^net:(.+)$} $source -> name] && [dict exists $blocking $name]} {
+                        set kind held
+                    }
+                }
+            } elseif {[regexp {^\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)$} $line -> x1 y1 x2 y2 layer]} {
+                set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $scale)} }]
+                switch $kind {
+                    obstruction { lappend boxes [list $layer {*}$box 0] }
+                    near        { lappend boxes [list * {*}$box $reach] }
+                }
+                set kind ""
             }
         }
         close $stream
@@ -997,9 +1011,10 @@ switch $step {
                         lassign $line layer x1 y1 x2 y2 held
                         set hit 0
                         foreach box $marked {
-                            lassign $box other a1 b1 a2 b2
-                            if {$other eq $layer && $a1 <= $x2 + $margin && $x1 - $margin <= $a2
-                                && $b1 <= $y2 + $margin && $y1 - $margin <= $b2} {
+                            lassign $box other a1 b1 a2 b2 extra
+                            set near [expr {$margin + $extra}]
+                            if {($other eq $layer || $other eq "*") && $a1 <= $x2 + $near && $x1 - $near <= $a2
+                                && $b1 <= $y2 + $near && $y1 - $near <= $b2} {
                                 set hit 1
                                 break
                             }
