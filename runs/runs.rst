@@ -30,6 +30,7 @@ worst hold slack over the corners repaired.
    eco-4          ECO, layout      n/a       n/a       n/a        0         6      51,290   eco-4.rst
    eco-5          ECO route        n/a       n/a       n/a        n/a       30     51,290   eco-5.rst
    eco-6          ECO route        n/a       n/a       n/a        n/a       22     51,290   eco-6.rst
+   eco-7          ECO route        n/a       n/a       n/a        n/a       13     51,290   eco-7.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
@@ -53,6 +54,6 @@ the sign-off command counts as added and less the 21 it counts as removed. Its D
 is the deck's 12 corner spacing and 44 well width errors; the router itself left none.
 eco-4 ran only the placement, frozen, routing and DRC checks, and its DRC count is the
 deck's 6 corner spacing errors.
-eco-5 and eco-6 tried a third and a fourth kept-wire route and were stopped; their DRC
+eco-5, eco-6 and eco-7 tried a third, fourth and fifth kept-wire route and were stopped; their DRC
 counts are the router's own rule check (markers on routed nets after the second check),
 and the sign-off command did not run on them.
