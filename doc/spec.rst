@@ -1556,12 +1556,23 @@ may not move. The changed nets are routed there, and their wiring is spliced int
 patched DEF, from which the result is built and compared wire for wire with the patched
 database. If the router leaves markers against held wires after 10 iterations, the held
 nets that the markers name lose their wires and are routed with the changed nets, for at
-most three rounds. The router keeps spacing to held wires but not corner spacing, which
-the sign-off command's routing check and DRC deck find (run eco-3), so this route is not
-yet final.
+most three rounds.
+
+The router keeps plain spacing to held special wires, but not corner spacing, which the
+sign-off command's routing check and DRC deck found (runs eco-3 and eco-4). So the built
+result gets the router's own rule check on boxes a micron around the routed nets, where
+every net is a regular net again. Each marker that names a routed net becomes an
+obstruction over the gap between the two corners, widened by 10 nm, and only the nets that
+the markers name are routed again, from the built result, with every other wire held, for
+at most six checks. An obstruction that the router cannot pass is dropped, and the held
+net at its corner is released; so are the obstructions within 0.5 um of a marker that
+names nothing else to release. The obstructions exist only in the route session. Releasing
+the held nets at the markers instead (run eco-5), or routing every changed net again in
+each round (run eco-6), did not settle.
 
 Release 1.1 is signed off with ``signoff/frevo_mmu_eco1.toml``, which includes the same
 limits as release 1.0 and adds the ECO's own goals: at most 200 cells added, none moved,
-and at most 240 nets rerouted. Its ``[frozen]`` table starts from the rebuilt 1.0
-database and keeps the ports, pins and their order, the outline, the placement of every
-1.0 cell and the clock tree. It lists the 21 gates that the patch removes.
+and at most 300 nets rerouted (the changed nets and those that the route releases). Its
+``[frozen]`` table starts from the rebuilt 1.0 database and keeps the ports, pins and
+their order, the outline, the placement of every 1.0 cell and the clock tree. It lists
+the 21 gates that the patch removes.
