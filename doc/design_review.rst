@@ -194,9 +194,13 @@ shown on it (rows E).
        type.
      - High
      - Held nets become special nets in a scratch session read from the DEF, the changed
-       nets are routed there, and their wiring is spliced into the patched DEF. Cells added
-       and nets rerouted are bounded by goals of the ECO's configuration.
-     - ECO run record with nets rerouted, markers and slack before and after
+       nets are routed there, and their wiring is spliced into the patched DEF. The router
+       does not keep corner spacing to special wires, so the router's rule check runs on
+       the built result, and the nets at its markers are routed again with obstructions
+       there. Cells added and nets rerouted are bounded by goals of the ECO's
+       configuration.
+     - ECO run records (eco-3 to eco-7) with nets rerouted, markers and slack; routing
+       and DRC checks of the ECO's sign-off
    * - E5
      - The register's write rule referred to BIST_FAIL, whose writes cross to the core
        domain and get ERROR in core reset, so the bench could not tell the right answer.
