@@ -445,8 +445,8 @@ proc route_changed {} {
         # at an obstruction of the rule check: none for a marker against an
         # obstruction, ECO_BLOCKAGE_REACH on any layer for one that names
         # neither an obstruction nor a held net to release (such as a
-        # changed net pressed against a supply wire by an obstruction).
-        set reach [expr {[info exists ::env(ECO_BLOCKAGE_REACH)] ? $::env(ECO_BLOCKAGE_REACH) : 500}]
+        # changed net that the router cannot keep clear of a supply wire).
+        set reach [expr {[info exists ::env(ECO_BLOCKAGE_REACH)] ? $::env(ECO_BLOCKAGE_REACH) : 300}]
         set boxes {}
         set scale [$block getDbUnitsPerMicron]
         set stream [open $::drc_report]
@@ -475,6 +475,49 @@ proc route_changed {} {
         set stream [open $::blocking_boxes w]
         puts $stream [join $boxes \n]
         close $stream
+
+        # Held nets with a wire within that reach of such a marker are
+        # released too, so that the router gets room around it.
+        set near_boxes [lsearch -all -inline -exact -index 0 $boxes "*"]
+        if {[llength $near_boxes] > 0} {
+            set found 0
+            foreach net [$block getNets] {
+                if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}
+                    || [dict exists $blocking [$net getName]]} {
+                    continue
+                }
+                set hit 0
+                foreach swire [$net getSWires] {
+                    foreach sbox [$swire getWires] {
+                        set bx1 [$sbox xMin]
+                        set by1 [$sbox yMin]
+                        set bx2 [$sbox xMax]
+                        set by2 [$sbox yMax]
+                        foreach near $near_boxes {
+                            lassign $near - a1 b1 a2 b2 r
+                            if {$bx1 <= $a2 + $r && $a1 - $r <= $bx2 && $by1 <= $b2 + $r && $b1 - $r <= $by2} {
+                                set hit 1
+                                break
+                            }
+                        }
+                        if {$hit} {
+                            break
+                        }
+                    }
+                    if {$hit} {
+                        break
+                    }
+                }
+                if {$hit} {
+                    dict set blocking [$net getName] 1
+                    incr found
+                }
+            }
+            utl::report "ECO route: $found held nets within reach of [llength $near_boxes] markers that name nothing to release"
+            set stream [open $::blocking_list w]
+            puts $stream [join [dict keys $blocking] \n]
+            close $stream
+        }
         error "ECO: the detailed router left $markers markers, see $::drc_report;\
             held nets among them: [dict keys $blocking]"
     }
@@ -1033,10 +1076,13 @@ switch $step {
                     close $stream
                     utl::report "ECO release: $dropped obstructions in the router's way dropped"
                 }
-                if {$round >= $rounds || $full} {
+                if {$round >= $rounds} {
                     error $message
                 }
                 if {[llength $blocking] == 0 && $dropped == 0} {
+                    if {$full} {
+                        error $message
+                    }
                     set full 1
                     utl::report "ECO route: nothing to release; the next route takes every iteration"
                     continue
