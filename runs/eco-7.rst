@@ -23,12 +23,15 @@ sign-off command was not run on it.
 
 The markers fell from 31 to 13 in two checks, 4 of the 13 between two changed nets, and
 the route of the third round was down to 15 nets. Its single marker named only a supply
-net and a routed net, so it gave nothing to release, and the script of 6952720 stopped
-there. The same route taken by hand with all 64 iterations still had 3 markers at the
-63rd, and was stopped. The obstruction of the second check at the corner of ``net191``
-stands 0.5 um from that marker and pressed ``net9252`` against the VSS rail.
+net and a routed net (``net9252``, one of the nets that the second check named), so it
+gave nothing to release, and the script of 6952720 stopped there. The same route taken by
+hand with all 64 iterations still had 3 markers at the 63rd, and was stopped.
 
-From commit 08379ec, a router marker that names neither an obstruction nor a held net
-drops the obstructions within 0.5 um of it and releases their held nets, and a 10-iteration
-round that still finds nothing to release is followed by a route with every iteration. The
-clean build of release 1.1 (run clean-4) runs that script.
+Commit 08379ec dropped the obstructions within 0.5 um of such a marker. A repeat of this
+run with that script, at 4 threads, gave the same markers round for round (the routes do
+not depend on the thread count), and found no obstruction near the marker: the nearest
+stands 1.7 um away. Its route with every iteration had 13 markers when it was stopped.
+The marker is the router's, which cannot keep ``net9252`` clear of the VSS shape with all
+other wires around it held. From commit 531f145, such a marker also releases the held nets
+with a wire within 0.3 um of it; on this state, 52 nets have a wire within 0.5 um of it.
+Run eco-8 repeats the route with that script.
