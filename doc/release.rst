@@ -136,6 +136,14 @@ optimistic in setup, 23.3 ps in hold and 20.3 ps in minimum clock-to-output at S
 A rerun with the patch filling the sites of the removed gates (eco-4) had no well width
 error, and 31 corner spacing errors in the routing check and 6 in the DRC deck.
 
-Open before the release: the kept-wire route must keep corner spacing to the kept wires
-(a third attempt), and one clean ``make signoff`` at a single commit and the release run
-of ``signoff/frevo_mmu_eco1.toml`` must pass.
+The route holds every untouched net as a special net, and the router keeps plain spacing
+to special wires but not corner spacing. Three further attempts used the router's own rule
+check on the built route, which gave the same 31 markers as sign-off on eco-4's route:
+releasing the held nets at the markers (eco-5: 30 new markers after one release), routing
+every changed net again with obstructions at the markers (eco-6: 22 new ones), and routing
+again only the nets at the markers from the built result (eco-7 and eco-8: 13, then 12
+after three checks). None reached zero.
+
+Open before the release: the kept-wire route must keep corner spacing to the kept wires,
+and one clean ``make signoff`` at a single commit and the release run of
+``signoff/frevo_mmu_eco1.toml`` must pass.

@@ -26,13 +26,22 @@ resynthesised 1.1 RTL, the bench with the IDENT checks, coverage, mutants and ti
 every mode and corner passed (setup +51.4 ps at SS, hold +5.6 ps at FF). The sign-off
 failed on 35 corner spacing errors between new and kept wires, which the kept-wire route
 does not see, and on 44 well width errors from empty sites. With the patch filling those
-sites (run `eco-4`) the well errors are gone and 31 corner spacing errors remain. The
-two kept-wire attempts and their figures are in `runs/eco-3.rst` and `runs/eco-4.rst`; a third, and the single
-clean `make signoff` and release run of 1.1, are still to come. The open items stand in
-`signoff/pending`. The picture of the ECO with its new cells marked is
-`doc/images/frevo_mmu_eco1_routed.png`. From 1.1 on the views carry a maximum and a minimum
-timing model at each corner, with the derate and the shortest clock-to-output paths that
-the 1.0 models left out.
+sites (run `eco-4`) the well errors are gone and 31 corner spacing errors remain.
+
+The route holds every untouched net as a special net, and the router keeps plain spacing
+to special wires but not corner spacing. Three further attempts at keeping the wires and
+corner spacing are on record, each run on eco-4's patched database with the router's own
+rule check (which gave the same 31 markers as sign-off on eco-4's route): releasing the
+held nets at the markers (`eco-5`: 31, then 30 new markers), routing every changed net
+again with obstructions at the markers (`eco-6`: 31, then 22 new ones), and routing again
+only the nets at the markers from the built result (`eco-7` and `eco-8`: 31, 13, then 12
+after three checks). None has reached zero, so the kept-wire route is not yet clean, and
+the single clean `make signoff` and release run of 1.1 are still to come. The records are
+`runs/eco-3.rst` to `runs/eco-8.rst`; the open items stand in `signoff/pending`. The
+picture of the ECO with its new cells marked is `doc/images/frevo_mmu_eco1_routed.png`
+(run `eco-3`). From 1.1 on the views carry a maximum and a minimum timing model at each
+corner, with the derate and the shortest clock-to-output paths that the 1.0 models left
+out.
 
 Release 1.0 of Frevo-MMU is built from commit 782a080 by run `clean-3`, a `make -k signoff`
 from a clean checkout, run as successive make calls on one build while the checkout
@@ -98,7 +107,9 @@ Known weaknesses:
 
 - The 1.0 ECO stage routes the whole block again (37 minutes at 12 threads). The 1.1 ECO
   keeps the wires of untouched nets by routing the changed ones against them as special
-  wires, but that route breaks corner spacing to the kept wires (`eco-3`).
+  wires, but that route breaks corner spacing to the kept wires (`eco-3`, `eco-4`), and
+  the rule check and reroutes that follow it have not yet removed every such error
+  (`eco-8`).
 - `l2_req_ready` passes a hold buffer and four gates before the L2 request address
   register. It is the worst setup path at SS (+52.2 ps) and the south input budget is the
   most used (555 of 600 ps).
@@ -119,7 +130,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Pytho
 
 ## Use
 
-The test command is `bash .ci/run`, which took 14 minutes on this machine at commit 277ff0c. It runs the
+The test command is `bash .ci/run`, which took 10 minutes on this machine at commit d4a8961. It runs the
 design, bench, coverage and mutant checks in the background while it synthesizes,
 floorplans and places the block through global placement. It then holds the placed design
 to its constraints (`signoff --early`) and floorplan targets, runs the four-state reset
