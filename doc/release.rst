@@ -137,13 +137,15 @@ A rerun with the patch filling the sites of the removed gates (eco-4) had no wel
 error, and 31 corner spacing errors in the routing check and 6 in the DRC deck.
 
 The route holds every untouched net as a special net, and the router keeps plain spacing
-to special wires but not corner spacing. Three further attempts used the router's own rule
-check on the built route, which gave the same 31 markers as sign-off on eco-4's route:
-releasing the held nets at the markers (eco-5: 30 new markers after one release), routing
-every changed net again with obstructions at the markers (eco-6: 22 new ones), and routing
-again only the nets at the markers from the built result (eco-7 and eco-8: 13, then 12
-after three checks). None reached zero.
+to special wires but not corner spacing. The route now runs the router's own rule check on
+its built result, which gave the same 31 markers as sign-off on eco-4's route, and routes
+again only the nets at the markers, with obstructions there and every other wire held. In
+run eco-8 the markers went 31, 13, 12, 8, 5 and 0 over six checks; the sign-off counted
+167 cells added, 21 removed, none moved or resized, 250 nets rerouted (215 changed, 25
+held nets released), and its placement, frozen, routing and DRC checks passed. The other
+checks were not run on that development build. Releasing the held nets at the markers
+(eco-5) and routing every changed net again (eco-6) did not settle.
 
-Open before the release: the kept-wire route must keep corner spacing to the kept wires,
-and one clean ``make signoff`` at a single commit and the release run of
-``signoff/frevo_mmu_eco1.toml`` must pass.
+Open before the release: one clean ``make signoff`` at a single commit (run clean-4, at
+commit 8f5a5ca, was started and had not finished when this was written) and the release
+run of ``signoff/frevo_mmu_eco1.toml`` must pass.

@@ -142,8 +142,9 @@ mutants, slack in every mode and corner, crossings, LVS, power and IR drop. Four
    ==========================  ====================  ====================
 
 The 1.1 views (``make eco1-views``) were written from this database, and both model
-comparisons passed with 0.00 ps as the largest difference. The layout picture with the new
-cells marked is ``doc/images/frevo_mmu_eco1_routed.png``.
+comparisons passed with 0.00 ps as the largest difference. A layout picture with the new
+cells marked was drawn from this database; ``doc/images/frevo_mmu_eco1_routed.png`` now
+shows run eco-8's route of the same cells.
 
 Found on the way and fixed: the route ran with the version of ``flow/eco_route_keep.tcl``
 of 16:08, whose result, built from a DEF, had lost the ``dont_touch`` of the spare and

@@ -31,6 +31,7 @@ worst hold slack over the corners repaired.
    eco-5          ECO route        n/a       n/a       n/a        n/a       30     51,290   eco-5.rst
    eco-6          ECO route        n/a       n/a       n/a        n/a       22     51,290   eco-6.rst
    eco-7          ECO route        n/a       n/a       n/a        n/a       13     51,290   eco-7.rst
+   eco-8          ECO, layout      n/a       n/a       n/a        n/a       0      51,306   eco-8.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
@@ -57,3 +58,6 @@ deck's 6 corner spacing errors.
 eco-5, eco-6 and eco-7 tried a third, fourth and fifth kept-wire route and were stopped; their DRC
 counts are the router's own rule check (markers on routed nets after the second check),
 and the sign-off command did not run on them.
+eco-8 ran the route to the end and then only the placement, frozen, routing, DRC and goals
+checks of the ECO's configuration; its DRC count is the deck's, and its cells the sign-off
+command's placed count.

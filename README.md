@@ -29,19 +29,23 @@ does not see, and on 44 well width errors from empty sites. With the patch filli
 sites (run `eco-4`) the well errors are gone and 31 corner spacing errors remain.
 
 The route holds every untouched net as a special net, and the router keeps plain spacing
-to special wires but not corner spacing. Three further attempts at keeping the wires and
-corner spacing are on record, each run on eco-4's patched database with the router's own
-rule check (which gave the same 31 markers as sign-off on eco-4's route): releasing the
-held nets at the markers (`eco-5`: 31, then 30 new markers), routing every changed net
-again with obstructions at the markers (`eco-6`: 31, then 22 new ones), and routing again
-only the nets at the markers from the built result (`eco-7` and `eco-8`: 31, 13, then 12
-after three checks). None has reached zero, so the kept-wire route is not yet clean, and
-the single clean `make signoff` and release run of 1.1 are still to come. The records are
-`runs/eco-3.rst` to `runs/eco-8.rst`; the open items stand in `signoff/pending`. The
-picture of the ECO with its new cells marked is `doc/images/frevo_mmu_eco1_routed.png`
-(run `eco-3`). From 1.1 on the views carry a maximum and a minimum timing model at each
-corner, with the derate and the shortest clock-to-output paths that the 1.0 models left
-out.
+to special wires but not corner spacing. The route therefore runs the router's own rule
+check on its built result (it gave the same 31 markers as sign-off on eco-4's route), and
+routes again only the nets at the markers, from the built result, with obstructions at the
+markers and every other wire held. In run `eco-8` the markers went 31, 13, 12, 8, 5 and 0
+over six checks (40.9 minutes at 12 threads). 250 nets were rerouted by the sign-off
+count (215 changed, 25 held nets released), and the wires of the other 52,235 nets are
+identical to those of the patched 1.0 database. The sign-off command's placement, frozen, routing and
+DRC checks passed on it; the other checks were not run on that development build. Three
+earlier attempts did not settle (`eco-5`: releasing the held nets at the markers; `eco-6`:
+routing every changed net again; `eco-7`: stopped on a marker against VSS). The records
+are `runs/eco-3.rst` to `runs/eco-8.rst`. The single clean `make signoff` of 1.1 (run
+`clean-4`, at commit 8f5a5ca) was started, but had not finished when this was written, so
+its sign-off and the release run are still to come; `signoff/pending` holds the missing
+record row. The picture of the ECO with its new cells marked is
+`doc/images/frevo_mmu_eco1_routed.png` (run `eco-8`). From 1.1 on the views carry a maximum
+and a minimum timing model at each corner, with the derate and the shortest
+clock-to-output paths that the 1.0 models left out.
 
 Release 1.0 of Frevo-MMU is built from commit 782a080 by run `clean-3`, a `make -k signoff`
 from a clean checkout, run as successive make calls on one build while the checkout
@@ -107,9 +111,9 @@ Known weaknesses:
 
 - The 1.0 ECO stage routes the whole block again (37 minutes at 12 threads). The 1.1 ECO
   keeps the wires of untouched nets by routing the changed ones against them as special
-  wires, but that route breaks corner spacing to the kept wires (`eco-3`, `eco-4`), and
-  the rule check and reroutes that follow it have not yet removed every such error
-  (`eco-8`).
+  wires. The router does not keep corner spacing to those wires, so the route takes its
+  own rule check and up to six rounds of reroutes (41 minutes in `eco-8`); the limit of six
+  was reached exactly in that run.
 - `l2_req_ready` passes a hold buffer and four gates before the L2 request address
   register. It is the worst setup path at SS (+52.2 ps) and the south input budget is the
   most used (555 of 600 ps).
