@@ -492,8 +492,10 @@ Interface, section 6.2) and spare cells for later metal-only fixes, as an ECO on
 release 1.0 layout. The pins, the outline, the placement of every 1.0 cell and the clock
 tree are unchanged, so the chip's floorplan, pin planning and grid of release 1.0 hold.
 The figures of sections 1 to 9 are those of release 1.0 (run clean-3). The ECO's own run
-(eco-3, a development run on the rebuilt 1.0 database) gave the figures below, and its
-sign-off still fails on routing and DRC, so release 1.1 is not yet signed off.
+(eco-3, a development run on the rebuilt 1.0 database) gave the figures below. Its route
+broke corner spacing to the kept wires; the route of run eco-8, which reroutes the nets at
+the router's own rule check markers, passed the routing and DRC checks with 250 nets
+rerouted, but its timing was not signed off. Release 1.1 is not yet signed off.
 
 .. table:: Release 1.1 figures (run eco-3)
 
