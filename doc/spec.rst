@@ -1564,13 +1564,14 @@ result gets the router's own rule check on boxes a micron around the routed nets
 every net is a regular net again. Each marker that names a routed net becomes an
 obstruction over the gap between the two corners, widened by 10 nm, and only the nets that
 the markers name are routed again, from the built result, with every other wire held, for
-at most six checks. An obstruction that the router cannot pass is dropped, and the held
+at most eight checks. An obstruction that the router cannot pass is dropped, and the held
 net at its corner is released; so are the obstructions within 0.5 um of a marker that
 names nothing else to release. The obstructions exist only in the route session. Releasing
 the held nets at the markers instead (run eco-5), or routing every changed net again in
 each round (run eco-6), did not settle. The method above took the markers from 31 to none
-in six checks, the last that the flow allows, and the sign-off command's routing check and
-DRC deck passed on the result (run eco-8).
+in six checks, then the last that the flow allowed, and the sign-off command's routing check and
+DRC deck passed on the result (run eco-8). The limit is now eight checks, for margin; a
+route that settles in six is not changed by it.
 
 Release 1.1 is signed off with ``signoff/frevo_mmu_eco1.toml``, which includes the same
 limits as release 1.0 and adds the ECO's own goals: at most 200 cells added, none moved,

@@ -84,10 +84,10 @@ eco1-route: $(ECO1_ROUTED)
 # not see corner spacing to held wires (run eco-4), so the built route gets
 # the router's rule check, and the nets at its markers are routed again from
 # the built result, every other wire held, with an obstruction at each
-# marker, in up to six checks; where the router cannot pass an obstruction,
+# marker, in up to eight checks (eco-8 settled in six); where the router cannot pass an obstruction,
 # the held net at that corner is released (runs eco-5, eco-6 and eco-7).
 $(ECO1_ROUTED): $(ECO1_PATCHED) flow/eco_route_keep.tcl flow/eco_splice.py
-	ECO_RELEASE_ROUNDS=3 ECO_CHECK_ROUNDS=6 ECO_CHECK_ACTION=block ECO_PATCHED_ODB=$(ECO1_PATCHED) ECO_ROUTE_NETS=$(ECO1_RESULTS)/6_0_eco1_nets.txt \
+	ECO_RELEASE_ROUNDS=3 ECO_CHECK_ROUNDS=8 ECO_CHECK_ACTION=block ECO_PATCHED_ODB=$(ECO1_PATCHED) ECO_ROUTE_NETS=$(ECO1_RESULTS)/6_0_eco1_nets.txt \
 	  ECO_WORK_DIR=$(ECO1_RESULTS)/route ECO_ROUTED_ODB=$@ \
 	  $(ECO1_ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_keep.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
 	cp $(ECO1_RESULTS)/6_0_base.sdc $(ECO1_RESULTS)/6_1_fill.sdc

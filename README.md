@@ -112,8 +112,8 @@ Known weaknesses:
 - The 1.0 ECO stage routes the whole block again (37 minutes at 12 threads). The 1.1 ECO
   keeps the wires of untouched nets by routing the changed ones against them as special
   wires. The router does not keep corner spacing to those wires, so the route takes its
-  own rule check and up to six rounds of reroutes (41 minutes in `eco-8`); the limit of six
-  was reached exactly in that run.
+  own rule check and up to eight rounds of reroutes (41 minutes in `eco-8`); that run settled
+  at the sixth check, then the last allowed, and the limit is now eight for margin.
 - `l2_req_ready` passes a hold buffer and four gates before the L2 request address
   register. It is the worst setup path at SS (+52.2 ps) and the south input budget is the
   most used (555 of 600 ps).
