@@ -526,9 +526,14 @@ def report_clocks(signoff, route, groups, report, views):
     print("Timing models, clock tree path from the clock pin, rise (ps):")
     rows = []
     for corner, flow_corner in CORNERS.items():
-        paths = tree_paths(os.path.join(views, f"frevo_mmu_{flow_corner}.lib")) or {}
+        # From release 1.1 each corner has a maximum and a minimum model; both
+        # carry the same clock tree paths, and a difference is reported missing.
+        paths = tree_paths(os.path.join(views, f"frevo_mmu_{flow_corner}_max.lib")) or {}
+        other = tree_paths(os.path.join(views, f"frevo_mmu_{flow_corner}_min.lib")) or {}
         for clock in ("clk", "hclk"):
             low, high = paths.get((clock, "min")), paths.get((clock, "max"))
+            if (low, high) != (other.get((clock, "min")), other.get((clock, "max"))):
+                low = high = None
             rows.append([clock, corner, show(low, f"{clock} min_clock_tree_path in the {flow_corner} model"),
                          show(high, f"{clock} max_clock_tree_path in the {flow_corner} model"),
                          show(high - low if low is not None and high is not None else None,
