@@ -102,6 +102,37 @@ utl::report "ECO1 fillers removed for placement: [dict size $fillers]"
 
 set added {}
 
+# global_connect skips dont_touch instances (ODB-0383), which the spare and
+# revision cells are from their creation on, and left their 174 supply pins on
+# no net in run clean-5 (the sign-off grid and IR checks failed). The marks are
+# lifted for the call and set again, and every supply pin of every instance
+# must then be on a net.
+proc eco1_global_connect {} {
+    set kept {}
+    foreach inst [$::block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend kept $inst
+            $inst setDoNotTouch false
+        }
+    }
+    global_connect
+    foreach inst $kept {
+        $inst setDoNotTouch true
+    }
+    set open {}
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open] > 0} {
+        error "ECO1: [llength $open] supply pins on no net after global_connect: [lrange $open 0 4]"
+    }
+    utl::report "ECO1 supply pins: every one on a net ([llength $kept] dont_touch instances connected)"
+}
+
 proc eco1_cell {name master_name x y} {
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} {
@@ -518,7 +549,7 @@ utl::report "ECO1 dead gates removed: $swept"
 # Placement of the new cells
 # ---------------------------------------------------------------------------
 
-global_connect
+eco1_global_connect
 set fixed {}
 foreach inst [$block getInsts] {
     if {[dict exists $insts_before [$inst getName]]} {
@@ -633,7 +664,7 @@ foreach area [concat $areas $freed] {
     }
 }
 check_placement
-global_connect
+eco1_global_connect
 utl::report "ECO1 fillers removed under new cells: [llength $removed_fillers]"
 set file [open $::env(REPORTS_DIR)/eco1_fillers_removed.txt w]
 puts $file [join [lsort $removed_fillers] \n]
