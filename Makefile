@@ -101,7 +101,7 @@ signoff: signoff-command signoff-scripts views bist-log route-report group-repor
 
 # The rebuilt release 1.0 database against the digests of its release run
 base-compare: final
-	scripts/base_compare.sh $(FLOW_RESULTS) eco/release_1.0.sha256 | tee $(BUILD)/base_compare.txt
+	set -o pipefail; scripts/base_compare.sh $(FLOW_RESULTS) eco/release_1.0.sha256 | tee $(BUILD)/base_compare.txt
 
 # Figures of the Integration Notes, printed from this build. A figure that
 # cannot be found fails the target.
