@@ -169,7 +169,8 @@ shown on it (rows E).
      - High
      - Spares are combinational only, inputs tied, ``dont_touch``. The lack of spare flops is
        stated as a limit of metal-only fixes.
-     - Scan shift simulation and frozen clock tree on the ECO's final database
+     - Scan shift simulation and frozen clock tree on the ECO's final database (runs
+       clean-6 and release-2)
    * - E2
      - Editing the RTL, bench and configuration in place and rebuilding 1.0 from history
        fails in a checkout without history, and a rebuilt base that differs from the
@@ -179,7 +180,8 @@ shown on it (rows E).
        copy, the ECO is a script on the rebuilt 1.0 database with its own sign-off
        configuration, and the rebuilt base is compared with release-1 and signed off in the
        same run.
-     - ``make base-compare``; both sign-off configurations in one ``make signoff``
+     - ``make base-compare``; both sign-off configurations in one ``make signoff`` (run
+       clean-6, at one commit from a clean checkout)
    * - E3
      - Constant revision bits vanish in synthesis. They fold into the read data logic, and
        the flow's tie cells are merged and renamed, so no cell is left that a metal change
@@ -187,7 +189,8 @@ shown on it (rows E).
      - High
      - The RTL keeps a plain constant. The ECO builds each revision bit from a TIEHI and
        TIELO pair of fixed names, and equivalence proves the value.
-     - Equivalence with the resynthesised 1.1 netlist; cells listed in the specification
+     - Equivalence with the resynthesised 1.1 netlist (runs clean-6 and release-2); cells
+       listed in the specification
    * - E4
      - The kept-wire route repeated the incremental round that had left 248 markers between
        kept and new wires (run eco-2), since the router moves neighbours whatever the wire
@@ -199,8 +202,8 @@ shown on it (rows E).
        the built result, and the nets at its markers are routed again with obstructions
        there. Cells added and nets rerouted are bounded by goals of the ECO's
        configuration.
-     - ECO run records (eco-3 to eco-7) with nets rerouted, markers and slack; routing
-       and DRC checks of the ECO's sign-off
+     - ECO run records (eco-3 to eco-8, clean-5 and clean-6) with nets rerouted, markers
+       and slack; routing and DRC checks of the ECO's sign-off (runs clean-6 and release-2)
    * - E5
      - The register's write rule referred to BIST_FAIL, whose writes cross to the core
        domain and get ERROR in core reset, so the bench could not tell the right answer.
@@ -208,4 +211,5 @@ shown on it (rows E).
      - Medium
      - A read or write of 0x108 gets OKAY in every state and a write has no effect. 0x10C
        still gets ERROR and 0x104 is unchanged.
-     - test=ident on the RTL and the final netlist
+     - The IDENT test inside the AHB run (test=ahb) on the patched RTL and the ECO's final
+       netlist (runs clean-6 and release-2)

@@ -314,7 +314,7 @@ as the following table gives (worst arc of any group, model less block).
    ======  ========  ========  ====================  ====================
 
 The release 1.1 models are no more optimistic than the block on any compared arc (section
-11, run eco-3). Clock-to-output is exact at the 10 fF of the
+11, runs eco-3 and clean-6). Clock-to-output is exact at the 10 fF of the
 comparison. The tables keep the writer's slope, which leaves out the resistance of the pin
 wire, so at other loads they can be optimistic by a few picoseconds: with 20 fF the maximum
 clock-to-output of ``ls_done_fault`` was 5.8 ps below the block's at SS, and with 4 fF a
@@ -491,24 +491,26 @@ Release 1.1 adds the identification register IDENT at AHB address 0x108 (Frevo-M
 Interface, section 6.2) and spare cells for later metal-only fixes, as an ECO on the
 release 1.0 layout. The pins, the outline, the placement of every 1.0 cell and the clock
 tree are unchanged, so the chip's floorplan, pin planning and grid of release 1.0 hold.
-The figures of sections 1 to 9 are those of release 1.0 (run clean-3). The ECO's own run
-(eco-3, a development run on the rebuilt 1.0 database) gave the figures below. Its route
-broke corner spacing to the kept wires; the route of run eco-8, which reroutes the nets at
-the router's own rule check markers, passed the routing and DRC checks with 250 nets
-rerouted, but its timing was not signed off. Release 1.1 is not yet signed off.
+The figures of sections 1 to 9 are those of release 1.0 (run clean-3). Release 1.1 is
+signed off on the build of run clean-6 (commit de24350), which gave the figures below; the
+release run on that build is release-2. The route of the ECO kept the wires of 52,235
+untouched nets and routed the 215 changed nets and 25 held nets that the router's own rule
+check named, ``hclk`` and ``clknet_leaf_361_clk`` among them; the clock tree's cells and
+their placement are unchanged.
 
-.. table:: Release 1.1 figures (run eco-3)
+.. table:: Release 1.1 figures (run clean-6)
 
    ==============================  =================================================
    Figure                          Value
    ==============================  =================================================
-   Setup at SS, func and mbist     +51.4 ps (release 1.0: +52.2 ps)
-   Hold at SS, TT and FF           +26.6, +14.5 and +5.6 ps (unchanged)
-   Power on the workload           81.05 mW (unchanged, an estimate)
-   Static IR drop, VDD             0.81% (unchanged)
+   Setup at SS, func and mbist     +51.7 ps (release 1.0: +52.2 ps)
+   Setup at SS, shift              +4.64 ns
+   Hold at SS, TT and FF           +26.6, +14.5 and +5.7 ps
+   Power on the workload           81.05 mW (an estimate)
+   Static IR drop, VDD             0.81%
    Cells added and removed         167 and 21, none moved or resized
-   Nets rerouted                   231 of about 52,500
-   Timing models against block     0.00 ps on all 2,408 compared arcs at SS and FF
+   Nets rerouted                   250 of about 52,500
+   Timing models against block     0.00 ps on every compared arc at SS and FF
    ==============================  =================================================
 
 11.1 Spare Cells
@@ -519,7 +521,7 @@ BUFx4, two NAND2x1, two NOR2x1, one AOI22x1 and one AO22x1, all LVT and ``dont_t
 with every input tied low to the cluster's TIELOx1 cell and every output open. The 55
 cells take 4.96 um2. They are named ``spare_CLUSTER_N`` and ``spare_CLUSTER_tielo``.
 
-.. table:: Spare cell clusters (run eco-3)
+.. table:: Spare cell clusters (runs eco-3 and clean-6)
 
    ========  ===================================  ================
    Cluster   Unit                                 Centre (um)

@@ -1,8 +1,8 @@
 Frevo-MMU Release Notes
 =======================
 
-Release 1.1 is in preparation and not yet released (section 4). Release 1.0 is the
-current release.
+Release 1.1 is the current release (section 4). Sections 1 to 3 describe release 1.0,
+on whose layout release 1.1 is an ECO.
 
 Release 1.0 of Frevo-MMU is the routed ASAP7 block ``frevo_mmu`` with its hand-off views,
 built from commit 782a080 by a ``make -k signoff`` from a clean checkout (run clean-3) and
@@ -94,58 +94,72 @@ The following items stay open in this release.
 - The DRC deck runs on 62 of the 308 windows that the sign-off command samples.
 - The control mutant 91 is argued equivalent and has no failing run.
 
-4. Release 1.1 (in Preparation)
--------------------------------
+4. Release 1.1
+--------------
 
 Release 1.1 adds the read-only identification register IDENT at AHB address 0x108, which
 reads 0x464D0101 (part number 0x464D, revision 1.1) with OKAY and no wait state in every
-state of the core domain (Frevo-MMU Interface, section 6.2). It is made as an ECO on the
-release 1.0 layout, with the RTL and bench changes as patches in ``eco/`` and the ECO's own
-sign-off configuration ``signoff/frevo_mmu_eco1.toml`` (Frevo-MMU Specification, section
-17). The ECO also adds 55 combinational spare cells in five clusters, and 16 tie pairs from
-which the revision bits can be changed in metal only.
+state of the core domain, core reset and BIST runs included; a write has no effect, and
+0x10C and 0x104 answer as before (Frevo-MMU Interface, section 6.2). Software and the
+core's test controller can now read which block and revision they talk to. It is made as
+an ECO on the release 1.0 layout, with the RTL and bench changes as patches in ``eco/``,
+the netlist patch ``flow/eco1.tcl`` on the 1.0 routed database, the kept-wire route
+``flow/eco_route_keep.tcl``, and the ECO's own sign-off configuration
+``signoff/frevo_mmu_eco1.toml`` (Frevo-MMU Specification, section 17). The ECO also adds 55
+combinational spare cells in five clusters, and 16 tie pairs from which the revision bits
+can be changed in metal only.
 
-The development run eco-3 gave the following figures. The sign-off of the ECO failed on
-routing and DRC, so the figures are not signed off.
+Release 1.1 is built from commit de24350 by run clean-6, one ``make -k signoff
+ECO1_SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder at that
+single commit. It rebuilt release 1.0 and signed it off, compared it with release 1.0,
+applied the ECO and signed that off; both configurations gave SIGNOFF PASS in ``func``,
+``mbist`` and ``shift`` at SS, TT and FF, and ``signoff/pending`` was empty. The release
+run ``signoff run signoff/frevo_mmu_eco1.toml --release`` on that build (run release-2)
+gave SIGNOFF PASS. Its views, with their sizes and SHA-256, are listed in
+``runs/release-2.rst``.
 
-.. table:: Release 1.1 figures of run eco-3
+.. table:: Release 1.1 figures (run clean-6)
 
    ================================  ==========================================
    Figure                            Value
    ================================  ==========================================
    Rebuilt 1.0 database              netlist, placement and pins equal to
                                      release-1, SPEF equal but for its date line
-   Cells added, removed, moved       167, 21 (gates left without a load), 0
-   Cells resized                     0
-   Nets rerouted                     231 by the sign-off count; the route listed
-                                     221 (215 changed, 6 kept nets released)
-   Setup at SS / hold at FF          +51.4 ps / +5.6 ps
+   Cells added, removed              167 by the sign-off count (the patch made
+                                     183 cells besides fillers, 55 of them
+                                     spares), 21 (gates left without a load)
+   Cells moved, resized              0, 0
+   Nets rerouted                     250 by the sign-off count; the route
+                                     listed 240 (215 changed, 25 held nets
+                                     released)
+   Wires kept                        52,235 nets byte-identical to the patched
+                                     1.0 database
+   Router rule check markers         31, 13, 12, 8, 5, 0 over six checks
+   Route time at 12 threads          40.9 min
+   Setup at SS, func and mbist       +51.7 ps (release 1.0: +52.2 ps)
+   Hold at SS / TT / FF              +26.6 / +14.5 / +5.7 ps
    Equivalence with the 1.1 RTL      pass
-   Bench, coverage, mutants          pass (IDENT checked in the ahb run)
-   Routing and DRC                   fail: 35 corner spacing errors between new
-                                     and kept wires, 44 well width errors
+   Bench, coverage, mutants          pass (IDENT: 220 transfers, no wait state)
+   Routing and DRC                   pass, no marker
    ================================  ==========================================
 
 The timing models are corrected from 1.1 on. OpenSTA's model writer leaves out the
 sign-off derate and the output pin wire, and gives the longest clock-to-output for the
-shortest. The views now hold a maximum and a minimum model for each corner, and the
-comparison of every port group on both clocks finds no arc more optimistic than the block
-(0.00 ps on 2,408 arcs at SS and at FF, run eco-3). The 1.0 models were up to 34.5 ps
-optimistic in setup, 23.3 ps in hold and 20.3 ps in minimum clock-to-output at SS.
+shortest. The views now hold a maximum and a minimum model for each corner
+(``frevo_mmu_WC_max.lib``, ``frevo_mmu_WC_min.lib``, ``frevo_mmu_BC_max.lib``,
+``frevo_mmu_BC_min.lib``), and the comparison of every port group of every edge on both
+clocks finds no arc more optimistic than the block: the largest difference is 0.00 ps at
+SS and at FF (run clean-6). The 1.0 models were up to 34.5 ps optimistic in setup, 23.3 ps
+in hold, 6.4 ps in maximum and 20.3 ps in minimum clock-to-output at SS, and 20.6, 13.6,
+9.0 and 10.5 ps at FF.
 
-A rerun with the patch filling the sites of the removed gates (eco-4) had no well width
-error, and 31 corner spacing errors in the routing check and 6 in the DRC deck.
+The following items stay open in release 1.1.
 
-The route holds every untouched net as a special net, and the router keeps plain spacing
-to special wires but not corner spacing. The route now runs the router's own rule check on
-its built result, which gave the same 31 markers as sign-off on eco-4's route, and routes
-again only the nets at the markers, with obstructions there and every other wire held. In
-run eco-8 the markers went 31, 13, 12, 8, 5 and 0 over six checks; the sign-off counted
-167 cells added, 21 removed, none moved or resized, 250 nets rerouted (215 changed, 25
-held nets released), and its placement, frozen, routing and DRC checks passed. The other
-checks were not run on that development build. Releasing the held nets at the markers
-(eco-5) and routing every changed net again (eco-6) did not settle.
-
-Open before the release: one clean ``make signoff`` at a single commit (run clean-4, at
-commit 8f5a5ca, was started and had not finished when this was written) and the release
-run of ``signoff/frevo_mmu_eco1.toml`` must pass.
+- The route does not keep every untouched wire: the held nets that the router's markers
+  named (25, two of them clock nets) were routed again, since the router keeps no corner
+  spacing to held wires. The counts are within the ECO's goals.
+- The models' clock-to-output is exact at the 10 fF of the comparison; at other loads it
+  can be optimistic by a few picoseconds (Frevo-MMU Integration Notes, section 5).
+- There are no spare flip-flops, so a metal-only fix cannot add a register stage.
+- The DRC deck runs on 62 of the 308 windows that the sign-off command samples.
+- The control mutant 91 is argued equivalent and has no failing run.

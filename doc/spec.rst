@@ -1509,6 +1509,9 @@ the resynthesised RTL proves the value (release 1.1: bits 8 and 0 set).
 The ECO adds combinational spare cells for the metal-only fixes that follow a release.
 Each cluster holds the cells below, with every input tied low to the cluster's own
 TIELOx1 cell (``spare_NAME_tielo``) and every output open. All are LVT and ``dont_touch``.
+OpenROAD's ``global_connect`` skips ``dont_touch`` cells, which left the supply pins of the
+spare and revision cells on no net in run clean-5; the ECO script lifts the marks for its
+supply connection, sets them again, and stops if any supply pin of any cell is on no net.
 
 .. table:: Spare cells of one cluster
 
@@ -1525,7 +1528,8 @@ TIELOx1 cell (``spare_NAME_tielo``) and every output open. All are LVT and ``don
    ====================  =====
 
 A cluster stands at the centre of its unit's flip-flops, where later fixes are likely. The
-five clusters are given in the following table, with the places of the ECO run eco-3.
+five clusters are given in the following table, with the places of the ECO runs eco-3 and
+clean-6 (the same in both).
 
 .. table:: Spare cell clusters
 
@@ -1571,11 +1575,13 @@ the held nets at the markers instead (run eco-5), or routing every changed net a
 each round (run eco-6), did not settle. The method above took the markers from 31 to none
 in six checks, then the last that the flow allowed, and the sign-off command's routing check and
 DRC deck passed on the result (run eco-8). The limit is now eight checks, for margin; a
-route that settles in six is not changed by it.
+route that settles in six is not changed by it. The clean builds clean-5 and clean-6 gave
+the same markers in each check.
 
 Release 1.1 is signed off with ``signoff/frevo_mmu_eco1.toml``, which includes the same
 limits as release 1.0 and adds the ECO's own goals: at most 200 cells added, none moved,
 and at most 300 nets rerouted (the changed nets and those that the route releases). Its
 ``[frozen]`` table starts from the rebuilt 1.0 database and keeps the ports, pins and
 their order, the outline, the placement of every 1.0 cell and the clock tree. It lists
-the 21 gates that the patch removes.
+the 21 gates that the patch removes. Release 1.1 was signed off on the build of run clean-6 (commit de24350), and its
+release run is release-2.

@@ -1,5 +1,5 @@
 clean-5: Clean Build of Release 1.1, First Try (Failed)
-=====================================================
+=======================================================
 
 clean-5 is a ``make -k signoff ECO1_SIGNOFF_FLAGS=--record`` in a fresh clone at commit
 a871e79, with an empty build folder, at 12 flow threads and 12 sign-off cores, alone on the

@@ -32,6 +32,9 @@ worst hold slack over the corners repaired.
    eco-6          ECO route        n/a       n/a       n/a        n/a       22     51,290   eco-6.rst
    eco-7          ECO route        n/a       n/a       n/a        n/a       13     51,290   eco-7.rst
    eco-8          ECO, layout      n/a       n/a       n/a        n/a       0      51,306   eco-8.rst
+   clean-5        make signoff     +51.7     0         +5.7       n/a       0      51,306   clean-5.rst
+   clean-6        make signoff     +51.7     0         +5.7       n/a       0      51,306   clean-6.rst
+   release-2      release run      +51.7     0         +5.7       n/a       0      51,306   release-2.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
@@ -61,3 +64,8 @@ and the sign-off command did not run on them.
 eco-8 ran the route to the end and then only the placement, frozen, routing, DRC and goals
 checks of the ECO's configuration; its DRC count is the deck's, and its cells the sign-off
 command's placed count.
+
+clean-5, clean-6 and release-2 give the sign-off figures of release 1.1
+(``signoff/frevo_mmu_eco1.toml``) on the ECO's final database; its route has no global
+route, so overflow is not given. clean-5 failed the grid and IR checks. The rows of
+``frevo_mmu_eco1`` in ``signoff.csv`` were recorded on the clean-6 build.

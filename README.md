@@ -15,39 +15,50 @@ centre. Light blue is wiring on M2 to M4, blue on M5 and M6, and orange on M7.
 
 ## Status
 
-Release 1.1, which adds the identification register IDENT at AHB address 0x108 and spare
-cells as an ECO on the release 1.0 layout, is not signed off yet. Its RTL and bench change
-are patches in `eco/`, its netlist patch and kept-wire route are `flow/eco1.tcl` and
-`flow/eco_route_keep.tcl`, and its sign-off configuration is `signoff/frevo_mmu_eco1.toml`.
-In run `eco-3` (a development run on the rebuilt 1.0 database, whose netlist, placement
-and pins equal release 1.0's and whose SPEF differs only in its date line) the ECO added
-167 cells and removed 21, moved none and rerouted 231 nets. Equivalence with the
-resynthesised 1.1 RTL, the bench with the IDENT checks, coverage, mutants and timing in
-every mode and corner passed (setup +51.4 ps at SS, hold +5.6 ps at FF). The sign-off
-failed on 35 corner spacing errors between new and kept wires, which the kept-wire route
-does not see, and on 44 well width errors from empty sites. With the patch filling those
-sites (run `eco-4`) the well errors are gone and 31 corner spacing errors remain.
+Release 1.1 of Frevo-MMU is built from commit de24350 by run `clean-6`: one
+`make -k signoff ECO1_SIGNOFF_FLAGS=--record` from a clean checkout with an empty build
+folder, at that single commit. It rebuilt release 1.0, signed it off with
+`signoff/frevo_mmu.toml`, applied the ECO and signed that off with
+`signoff/frevo_mmu_eco1.toml`: SIGNOFF PASS for both in `func`, `mbist` and `shift` at SS,
+TT and FF, with `signoff/pending` empty. The release run
+(`signoff run signoff/frevo_mmu_eco1.toml --release`, run `release-2`) on the same build
+gave SIGNOFF PASS with 30 checks passed. Release 1.1 adds the read-only identification register IDENT at AHB
+address 0x108 (0x464D0101: part number 0x464D, revision 1.1), 55 spare cells in five
+clusters and 16 revision tie pairs that a metal-only change can flip, as an ECO on the
+release 1.0 layout. From 1.1 on, the views carry a maximum and a minimum timing model at
+each corner, with the derate and the shortest clock-to-output paths that the 1.0 models
+left out.
 
-The route holds every untouched net as a special net, and the router keeps plain spacing
-to special wires but not corner spacing. The route therefore runs the router's own rule
-check on its built result (it gave the same 31 markers as sign-off on eco-4's route), and
-routes again only the nets at the markers, from the built result, with obstructions at the
-markers and every other wire held. In run `eco-8` the markers went 31, 13, 12, 8, 5 and 0
-over six checks (40.9 minutes at 12 threads). 250 nets were rerouted by the sign-off
-count (215 changed, 25 held nets released), and the wires of the other 52,235 nets are
-identical to those of the patched 1.0 database. The sign-off command's placement, frozen, routing and
-DRC checks passed on it; the other checks were not run on that development build. Three
-earlier attempts did not settle (`eco-5`: releasing the held nets at the markers; `eco-6`:
-routing every changed net again; `eco-7`: stopped on a marker against VSS). The records
-are `runs/eco-3.rst` to `runs/eco-8.rst`. The single clean `make signoff` of 1.1 (run
-`clean-4`, at commit 8f5a5ca) was started, but had not finished when this was written, so
-its sign-off and the release run are still to come; `signoff/pending` holds the missing
-record row. The picture of the ECO with its new cells marked is
-`doc/images/frevo_mmu_eco1_routed.png` (run `eco-8`). From 1.1 on the views carry a maximum
-and a minimum timing model at each corner, with the derate and the shortest
-clock-to-output paths that the 1.0 models left out.
+The RTL and bench changes are patches in `eco/`, the netlist patch is `flow/eco1.tcl`, and
+the kept-wire route is `flow/eco_route_keep.tcl`. In `clean-6` the rebuilt 1.0 database
+equals release 1.0 in netlist, placement and pins, and its SPEF differs only in its date
+line. The ECO added 167 cells and removed 21 gates left without a load, moved and resized
+none, and the sign-off counts 250 nets rerouted. The route kept the wires of 52,235
+untouched nets byte for byte; it routed the 215 changed nets and 25 held nets that the
+router's markers named, among them the clock nets `hclk` and `clknet_leaf_361_clk`. The
+router keeps plain spacing to held (special) wires but not corner spacing, so the route runs
+the router's own rule check and reroutes the nets at its markers with obstructions there;
+the markers went 31, 13, 12, 8, 5 and 0 over six checks (40.9 minutes at 12 threads).
+Two earlier clean builds did not give the release: `clean-4` was cut by the end of a
+session, and `clean-5` (a871e79) failed the grid and IR checks, since `global_connect` had
+skipped the supply pins of the 87 `dont_touch` spare and revision cells; the patch now
+connects them and stops if a supply pin stays open. The records of the ECO's attempts are
+`runs/eco-3.rst` to `runs/eco-8.rst`, and the picture of the ECO with its new cells marked
+is `doc/images/frevo_mmu_eco1_routed.png` (run `clean-6`).
 
-Release 1.0 of Frevo-MMU is built from commit 782a080 by run `clean-3`, a `make -k signoff`
+| Release 1.1 figure | Limit or goal | Measured (`clean-6`) |
+|---|---|---|
+| Setup slack at SS, func and mbist | not negative | +51.7 ps (release 1.0: +52.2 ps) |
+| Hold slack at SS, TT and FF | not negative | +26.6, +14.5 and +5.7 ps |
+| IDENT reads, bench and final netlist | OKAY, no wait state, in every state | 220 transfers, at most 0 wait states |
+| Cells added, removed, moved, resized | at most 200 added, none moved | 167, 21, 0, 0 |
+| Nets rerouted | at most 300 | 250 of about 52,500 |
+| Cells placed, cell area | reported | 51,306, 7,120.2 um2 |
+| Power on the workload | reported | 81.05 mW (an estimate) |
+| Timing models against the block | no arc more optimistic | 0.00 ps on every compared arc at SS and FF |
+| Sign-off, three modes, three corners | SIGNOFF PASS | SIGNOFF PASS, base and ECO; release run PASS |
+
+Release 1.0 of Frevo-MMU was built from commit 782a080 by run `clean-3`, a `make -k signoff`
 from a clean checkout, run as successive make calls on one build while the checkout
 advanced through commits that changed no input of a stage already run (its record in
 `runs/` lists them). Its sign-off gave SIGNOFF PASS in `func`, `mbist` and `shift` at SS,
@@ -63,7 +74,8 @@ worst setup path at SS is now an input port path at +52.2 ps. The flow holds the
 the frozen outline, and the macro clocks are balanced to the median flop arrival.
 `signoff/pending` held nothing for release 1.0.
 
-The following table gives the targets of the specification against the measured results.
+The following table gives the targets of the specification against the measured results
+of release 1.0; the figures of release 1.1 are in the table above and in the release notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -112,8 +124,9 @@ Known weaknesses:
 - The 1.0 ECO stage routes the whole block again (37 minutes at 12 threads). The 1.1 ECO
   keeps the wires of untouched nets by routing the changed ones against them as special
   wires. The router does not keep corner spacing to those wires, so the route takes its
-  own rule check and up to eight rounds of reroutes (41 minutes in `eco-8`); that run settled
-  at the sixth check, then the last allowed, and the limit is now eight for margin.
+  own rule check and up to eight rounds of reroutes (41 minutes in `eco-8`, `clean-5` and
+  `clean-6`, settling at the sixth check). It releases the held nets that its markers name,
+  25 of them in 1.1, so not every untouched wire is kept.
 - `l2_req_ready` passes a hold buffer and four gates before the L2 request address
   register. It is the worst setup path at SS (+52.2 ps) and the south input budget is the
   most used (555 of 600 ps).
@@ -124,6 +137,9 @@ Known weaknesses:
 - Mutant 91 of the control draw (the walker's table read request held high) is argued
   equivalent in the specification's test plan and has no failing run.
 - The DRC deck runs on the 62 windows of 308 that the command samples.
+- `make views` of the rebuilt 1.0 base now writes the corrected maximum and minimum models
+  (`frevo_mmu_WC_max.lib` and the like) in place of the 1.0 models, so the 1.0 model files
+  of release-1 are not rebuilt; the 1.0 database, netlist and placement are (`clean-6`).
 
 ## Tools
 
@@ -152,7 +168,7 @@ fails on a bad input, as does the mbist constraints' check of the collar select 
 | `make model` | the Murphi models of the walk protocol and the lookup pipeline |
 | `make reset-sim`, `reset-sim-case` | four-state reset simulation of the RTL in Icarus, and of a copy with a lost reset |
 | `make scan-sim`, `scan-sim-case` | scan shift simulation of the stitched netlist, and of a wrong chain list |
-| `make signoff` (with `-k`) | the flow to GDS, the sign-off command, the own scripts on the final netlist, the views, the BIST run logs, the routed, group and congestion reports, the abstract check and the hand-off figures, then the base comparison and the whole release 1.1 ECO with its sign-off (about three and a half hours at 12 threads, estimated from the stages of clean-3 and eco-3) |
+| `make signoff` (with `-k`) | the flow to GDS, the sign-off command, the own scripts on the final netlist, the views, the BIST run logs, the routed, group and congestion reports, the abstract check and the hand-off figures, then the base comparison and the whole release 1.1 ECO with its sign-off (2 hours 34 minutes at 12 threads in `clean-5`) |
 | `make eco1-src`, `eco1-synth` | release 1.1 sources (the 1.0 sources with the patches of `eco/`) and their synthesis |
 | `make eco1-patch`, `eco1-route`, `eco1-final` | the netlist patch on the 1.0 database, the kept-wire route and the final stage of the `eco1` variant |
 | `make eco1-signoff` | sign-off of release 1.1, own scripts on its netlist, its views in `build/views_eco1/` and its routed picture |
