@@ -150,7 +150,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Pytho
 
 ## Use
 
-The test command is `bash .ci/run`, which took 10 minutes on this machine at commit d4a8961. It runs the
+The test command is `bash .ci/run`, which took 8 minutes on this machine at commit 37e0e8b. It runs the
 design, bench, coverage and mutant checks in the background while it synthesizes,
 floorplans and places the block through global placement. It then holds the placed design
 to its constraints (`signoff --early`) and floorplan targets, runs the four-state reset
