@@ -9,7 +9,7 @@ THREADS ?= 4
 
 PYTHON_EXE ?= python3
 
-.PHONY: base-compare handoff-figures all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case mbist-sdc-case model signoff signoff-command signoff-scripts bist-log clean
+.PHONY: base-compare eco1-base-compare handoff-figures all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case mbist-sdc-case model signoff signoff-command signoff-scripts bist-log clean
 
 all: place
 
@@ -20,6 +20,7 @@ all: place
 include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
+include compact/compact.mk
 
 # ---------------------------------------------------------------------------
 # Checks run on every landing
@@ -97,11 +98,16 @@ FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(BUILD)/final/frevo_mmu.v
 
 signoff: signoff-command signoff-scripts views bist-log route-report group-report congestion-report check-abstract-case handoff-figures \
-         base-compare eco1-signoff
+         base-compare eco1-signoff eco1-base-compare compact-signoff
 
 # The rebuilt release 1.0 database against the digests of its release run
 base-compare: final
 	set -o pipefail; scripts/base_compare.sh $(FLOW_RESULTS) eco/release_1.0.sha256 | tee $(BUILD)/base_compare.txt
+
+# The rebuilt release 1.1 database and views against the digests of its
+# release run
+eco1-base-compare: eco1-final eco1-views
+	set -o pipefail; scripts/base_compare.sh $(BUILD) eco/release_1.1.sha256 "release 1.1" | tee $(BUILD)/base_compare_eco1.txt
 
 # Figures of the Integration Notes, printed from this build. A figure that
 # cannot be found fails the target.

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# base_compare.sh  Rebuilt release 1.0 database against the release record
+# base_compare.sh  Rebuilt release database against its release record
 # ---------------------------------------------------------------------------
-# Usage: scripts/base_compare.sh RESULTS_DIR REFERENCE
+# Usage: scripts/base_compare.sh FOLDER REFERENCE [RELEASE]
+# REFERENCE names files relative to FOLDER. RELEASE labels the output.
 # Prints same or differs for each digest of REFERENCE. A missing file or
 # section fails; a difference is reported and left to the run record. The
 # section *DATE stands for the whole file less its *DATE line, which the
@@ -11,6 +12,7 @@ set -euo pipefail
 
 results=${1:?results folder}
 reference=${2:?reference digests}
+release=${3:-release 1.0}
 differ=0
 
 while read -r digest file section; do
@@ -30,13 +32,13 @@ while read -r digest file section; do
     if [[ $actual == "$digest" ]]; then
         printf '%-28s same     %s\n' "$file ${section}" "$actual"
     else
-        printf '%-28s differs  %s (release 1.0: %s)\n' "$file ${section}" "$actual" "$digest"
+        printf '%-28s differs  %s (%s: %s)\n' "$file ${section}" "$actual" "$release" "$digest"
         differ=1
     fi
 done < "$reference"
 
 if ((differ)); then
-    echo "BASE COMPARE: the rebuilt database differs from release 1.0"
+    echo "BASE COMPARE: the rebuilt database differs from $release"
 else
-    echo "BASE COMPARE: the rebuilt database equals release 1.0"
+    echo "BASE COMPARE: the rebuilt database equals $release"
 fi
