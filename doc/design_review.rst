@@ -213,3 +213,62 @@ shown on it (rows E).
        still gets ERROR and 0x104 is unchanged.
      - The IDENT test inside the AHB run (test=ahb) on the patched RTL and the ECO's final
        netlist (runs clean-6 and release-2)
+
+Release 1.2 Change
+------------------
+
+The plan of the compact derivative (the 1.1 function at 65% starting utilization, with
+revision ties and spare cells built by the flow, timing models exact over their load
+range, and one clean build of all three releases) was reviewed in the same way before its
+work began. The faults found and their coverage are given in the following table.
+
+.. list-table:: Faults found in the release 1.2 plan, fixes and coverage
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The 1.0 macro arrangement does not fit the compact core. With the walk cache flush
+       south and the ITLB set back 15 um from the north edge, 13.4 um of rows stay for the
+       walker, under the 15 um rule, and the table store ends 6.7 um from the east edge.
+     - High
+     - A height and width budget in the specification (section 18.2) before the layout
+       work. The ITLB is flush with the north edge (28.7 um of walker rows) and the walk
+       cache abuts the DTLB, whose facing sides have no pins, so the table store stands
+       22 um from the east edge. The compact variant has its own macro placement script.
+     - Compact floorplan with 17 macros placed and the own floorplan check passing;
+       placement picture and global route with no overflow (run compact-1)
+   * - C2
+     - A tie pair ORed into a revision bit that synthesis already sets controls nothing.
+       Bits 8 and 1 of revision 1.2 are ones from synthesis, so a later metal change to
+       1.4 would read 0x0106, and equivalence with the 1.2 RTL passes either way.
+     - Medium
+     - The layout netlist is synthesised from a copy with the revision bits at zero and the
+       flow ORs in the tie pairs. ``files.synth`` is the synthesis of the true 1.2 sources.
+     - Two ``[[fault]]`` cases, one-bit and zero-bit tie moved, each failing equivalence
+       and the bench's IDENT read on the final netlist
+   * - C3
+     - Shared scripts break the released builds. A load-range comparison added to the
+       shared view scripts fails the 1.1 views, a correction rewrites the 1.1 models
+       unseen, and a compact setting in a shared script changes the rebuilt 1.0, so the
+       1.1 ECO's frozen start and names no longer match.
+     - Medium
+     - No input of a 1.0 or 1.1 stage changes. The compact variant has its own settings,
+       macro placement, revision and spare, and view scripts. The clean build compares
+       the rebuilt 1.1 with release-2 as it compares 1.0 with release-1.
+     - ``make base-compare`` and ``make eco1-base-compare`` in one clean ``make signoff``,
+       with all three configurations signed off
+   * - C4
+     - A die of at most 24,000 um2 leaves about 1.4% of cell area over the 1.0 figure, and
+       fixing the outline at the first placement that meets the targets chooses nothing,
+       since hold, IR drop and DRC are not visible at placement.
+     - Medium
+     - The outline is computed once from the synthesis area of the 1.2 layout sources at
+       65% and 1.6:1, before the first placement, and held. A change needs a reason from
+       a report and stays under the ceiling.
+     - The own floorplan check, holding 65% within 1% and 1.6:1, on the compact floorplan;
+       the die area goal at sign-off

@@ -1585,3 +1585,131 @@ and at most 300 nets rerouted (the changed nets and those that the route release
 their order, the outline, the placement of every 1.0 cell and the clock tree. It lists
 the 21 gates that the patch removes. Release 1.1 was signed off on the build of run clean-6 (commit de24350), and its
 release run is release-2.
+
+18. Release 1.2
+---------------
+
+Release 1.2 is the function, ports, clocks, modes and budgets of release 1.1 in an
+outline about 19% smaller, at 65% starting utilization instead of 52%, still 1.6 times as
+wide as tall. It is a new implementation from synthesis, selected by the flow variant
+``compact`` and signed off as ``frevo_mmu_compact`` with ``signoff/frevo_mmu_compact.toml``.
+The release 1.0 and 1.1 sources, scripts and settings are unchanged, and every file that
+differs for 1.2 is its own (``compact/``, ``flow/compact/``). The top module keeps the name
+``frevo_mmu``.
+
+18.1 Sources
+~~~~~~~~~~~~
+
+The 1.2 sources are the 1.0 RTL and testbench with the 1.1 patches and two more patches,
+which the build applies to a copy. IDENT's revision follows the release, because each
+layout has its own scan chains and BIST timing, and the part number stays.
+
+.. table:: RTL changes of release 1.2
+
+   ==============  =========================  ================================================
+   Patch           Reason                     Change
+   ==============  =========================  ================================================
+   compact_rtl     Software and the test      IDENT reads 0x464D0102 (revision 1.2). Nothing
+                   controller tell the        else changes.
+                   compact layout from 1.1
+   compact_bench   The bench's expected       The reference model's IDENT value is
+                   IDENT value                0x464D0102.
+   layout_rtl      The layout copy only       IDENT's revision bits are zero, so that no
+                                              revision bit is a constant in the layout
+                                              netlist (section 18.3).
+   ==============  =========================  ================================================
+
+18.2 Outline and Budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is computed once from the layout netlist after the scan flop swap, and is
+then held. Placement, the clock tree and repair close timing within it.
+
+.. table:: Compact outline
+
+   =================================================  ===============================
+   Item                                               Value
+   =================================================  ===============================
+   Macros                                             7,884 um2
+   Standard cells, layout netlist after scan swap     6,656 um2 (run compact-1)
+   Core at 65% and 1.6:1                              22,369 um2, 189.19 x 118.24 um
+   Core as built                                      190.08 x 118.80 um (22,581 um2)
+   Utilization at floorplan                           64.4%
+   Die, with 2.16 um margins                          194.40 x 123.12 um (23,934.5 um2)
+   =================================================  ===============================
+
+The height is raised to 118.80 um, the next multiple of 2.16 um (eight rows and 45 M4
+tracks). The macros snap to the M4 track grid, and only with this height do the ITLB,
+flush with the north edge, and the walk cache, flush with the south edge, both stand on
+it. The width follows at 1.6:1 and is a whole number of sites. The die stays under the
+limit of 24,000 um2.
+
+The 1.0 arrangement does not fit this core. With the ITLB set back 15 um from the north
+edge, 13.4 um of rows would stay between it and the walk cache, and the table store would
+end 6.7 um from the east edge, which the setback rule forbids. The compact arrangement
+keeps the data flow of section 14.2 and changes two things. The ITLB is flush with the
+north edge, and the walk cache abuts the DTLB's data column. Neither of the two facing
+sides has pins (data ``R0``, pins west; low half ``MY``, pins east), so the 15 um that 1.0
+kept between them move to the east side. The width and height budgets are given in the
+following tables, in core coordinates.
+
+.. table:: Width budget, west to east
+
+   ============================================  ===========  ===============
+   Item                                          Width (um)   x (um)
+   ============================================  ===========  ===============
+   Setback, west port logic                      15.05        0 to 15.05
+   DTLB tags, channel, data                      53.44        15.05 to 68.49
+   Abutment gap                                  0.10         68.49 to 68.58
+   Walk cache low half, channel, high half       86.50        68.58 to 155.08
+   Miss queue (on the walk cache's corner)       6.08         153.60 to 159.68
+   Table store, one track east of the queue      8.36         159.73 to 168.09
+   AHB slave and BIST                            21.99        168.09 to 190.08
+   ============================================  ===========  ===============
+
+.. table:: Height budget, south to north
+
+   ============================================  ===========  ===============
+   Item                                          Height (um)  y (um)
+   ============================================  ===========  ===============
+   Walk cache, flush with the south edge         46.80        0 to 46.80
+   Walker rows between walk cache and ITLB       28.70        46.80 to 75.50
+   ITLB, two ways, flush with the north edge     43.30        75.50 to 118.80
+   DTLB column: rows below, macros, rows above   16.08, 86.69, 16.03
+   ============================================  ===========  ===============
+
+The channels are sized from the buses that they carry. A 20 um channel has 555 M3 and 416
+M5 tracks across its width, and each 21.6 um TLB macro edge has 450 M4 tracks for its
+about 140 pins. The DTLB channel takes the 512 read data bits of its eight macros and the
+ITLB channel 256. The walk cache channel takes the 512-bit bucket from both sides and the
+128-bit L2 beats from the south edge, which leaves more than half of its vertical tracks
+free. The walker rows, 28.7 um tall, have about 800 M2 and 600 M4 tracks for the
+east-west buses between the walker, the two TLB channels, the miss queue and the table
+store, about 400 wires. Global routing of the first placement in this outline had no
+overflow, with at most 38% of any layer used (run compact-1).
+
+18.3 Revision Ties
+~~~~~~~~~~~~~~~~~~
+
+A tie ORed into a revision bit that synthesis already sets to one controls nothing, so
+the layout netlist is synthesised from a copy of the 1.2 sources whose revision bits are
+zero (patch ``layout_rtl``). After global placement the flow adds what release 1.1 added
+by ECO (section 17.3): the IDENT read decode from the AHB ports and the one-hot READY state
+bit, and for each revision bit a TIEHIx1 ``ident_revision_N_hi``, a TIELOx1
+``ident_revision_N_lo`` and an AO21 ``ident_hrdata_N`` that ORs the IDENT read and the net
+``ident_revision_N`` into the bit's read data register. The revision value is read from
+the true 1.2 sources. The tie cells and the revision nets are ``dont_touch``.
+
+The netlist that equivalence holds the layout to is the synthesis of the true 1.2 sources
+(``files.synth``). Equivalence therefore proves both the value and that only the tie cells
+carry it. The sign-off configuration lists two faults, the one-bit tie of bit 8 and the
+zero-bit tie of bit 2 each moved to the other cell of its pair, and each must fail
+equivalence and the bench's IDENT read on the final netlist.
+
+18.4 Spare Cells
+~~~~~~~~~~~~~~~~
+
+The flow places the spare mix of section 17.4 in the same five clusters, at the centre of
+each unit's flip-flops after global placement, with inputs tied to the cluster's TIELOx1,
+``dont_touch``, and the supply pins connected before the marks are set. Detailed placement
+legalizes them with the rest. The flow stops if any supply pin of a new cell is on no net.
