@@ -1694,8 +1694,8 @@ overflow, with at most 38% of any layer used (run compact-1).
 A tie ORed into a revision bit that synthesis already sets to one controls nothing, so
 the layout netlist is synthesised from a copy of the 1.2 sources whose revision bits are
 zero (patch ``layout_rtl``). After global placement the flow adds what release 1.1 added
-by ECO (section 17.3): the IDENT read decode from the AHB ports and the one-hot READY state
-bit, and for each revision bit a TIEHIx1 ``ident_revision_N_hi``, a TIELOx1
+by ECO (section 17.3): the IDENT read decode from the AHB ports, taken past their input
+buffers so that each port meets only its buffer, and the one-hot READY state bit, and for each revision bit a TIEHIx1 ``ident_revision_N_hi``, a TIELOx1
 ``ident_revision_N_lo`` and an AO21 ``ident_hrdata_N`` that ORs the IDENT read and the net
 ``ident_revision_N`` into the bit's read data register. The revision value is read from
 the true 1.2 sources. The tie cells and the revision nets are ``dont_touch``.

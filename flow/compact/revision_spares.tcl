@@ -81,12 +81,29 @@ proc revision_output_net {name pin} {
     return $net
 }
 
+# Net of an input port past the input buffer that the flow put on it before
+# global placement, so that the port meets no logic but that buffer. A port
+# net with more than the one buffer as its load stops the flow.
 proc revision_port_net {name} {
     set bterm [$::revision_block findBTerm $name]
     if {$bterm eq "NULL"} {
         utl::error FLW 937 "No port $name"
     }
-    return [$bterm getNet]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        utl::error FLW 942 "Port $name has [llength $loads] loads, not one input buffer"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        utl::error FLW 943 "Port $name drives [[$inst getMaster] getName], not an input buffer"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    utl::error FLW 944 "The input buffer of port $name drives no net"
 }
 
 proc revision_location {name} {
