@@ -209,3 +209,6 @@ compact-check-early: compact-ci-place
 compact-check-floorplan: compact-ci-place
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(COMPACT_GLOBAL_ODB) \
 	  --floorplan $(COMPACT_RESULTS)/2_floorplan.odb --config $(COMPACT_CONFIG_MK)
+
+# Views of the compact block and the model comparison's known bad input
+include flow/compact/views.mk

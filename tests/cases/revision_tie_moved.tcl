@@ -17,7 +17,12 @@ if {$net eq "NULL"} {
     error "no net ident_revision_$bit"
 }
 
+# The ties and their nets are dont_touch in the layout, as a metal change
+# would find them; the marks are lifted for the move and set again after it.
 $net setDoNotTouch false
+foreach term [list $high $low] {
+    [$term getInst] setDoNotTouch false
+}
 if {[$high getNet] eq $net} {
     $high disconnect
     $low connect $net
@@ -29,4 +34,8 @@ if {[$high getNet] eq $net} {
 } else {
     error "ident_revision_$bit is driven by neither tie"
 }
+foreach term [list $high $low] {
+    [$term getInst] setDoNotTouch true
+}
+$net setDoNotTouch true
 write_db $results/6_final.odb
