@@ -43,9 +43,17 @@ Sign-off (SIGNOFF FAIL)
   database, and has not been signed off yet.
 - clocks, port_skew in func and mbist: 76.2 ps at SS (limit 62.5 ps),
   ``u_walker.beat_data[23]`` at 368.5 ps against a mean of 292.3 ps, 13 of 586 port
-  registers over at SS, 9 at TT and FF. The ``l2_rsp_data`` registers in the south channel
-  are clocked late. Open: the flow needs a step after the tree that moves late port
-  registers to clock nets near the mean, as it does for the macro clock gates.
+  registers over at SS, 9 at TT and FF. Open. Read on the second build's final database
+  at SS with its SPEF (one corner loaded): the register's clock passes
+  ``clkbuf_4_3_0_clk`` at (71.9, 61.8) um, east of the DTLB data column, whose net runs
+  west to ``clkbuf_6_14__f_clk`` at (51.8, 46.7) um in the DTLB channel; that stage takes
+  95.5 ps against 29 to 46 ps for the other stages of the path, and the branch then
+  returns east to the walker's ``l2_rsp_data`` registers. At the clock tree stage, with
+  placement parasitics, the same 524 port registers that the flow finds lay within 8.5 ps
+  of their mean (``flow/compact/port_skew.tcl`` run by hand on ``4_1_cts.odb``; it
+  moved none). The skew therefore comes from the routed clock wire, which the placement
+  estimate does not see: the step has to judge the tree at global route, or the tree
+  builder must not lead a branch across the DTLB data column.
 - faults: the four tie faults' build stopped with ODB-0370 (the ties are ``dont_touch``).
   Fixed at b2a6be7; not yet run again.
 - slack (54), corners, crossings, lvs, equiv, coverage, bench, gatesim, drc, ir, power,
