@@ -69,3 +69,26 @@ block 295.51 ps (0.48 ps). Every other arc at every load of 1.44 to 92.16 fF was
 optimistic than the block. Open: the interpolation bound of ``flow/compact/views.tcl``
 misses this bend. The views manifest was therefore not written, and the bad-model case was
 not run.
+
+Second build (commit cb9bed1, from placement)
+---------------------------------------------
+
+The second build, from placement on with the IDENT decode past the port buffers, ran to
+the final database (ECO stage: setup 34.7 ps at WC, hold 7.8 ps at BC after repair;
+design area 15,081 um2, 67%). ``signoff run signoff/frevo_mmu_compact.toml -j 12`` on it,
+with the fault build of b2a6be7, gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL frevo_mmu_compact (not signed off): 29 passed; failed: record;
+   not applicable: frozen, antenna, rebuilt, levels
+   error run: runs/signoff.csv has no row for frevo_mmu_compact: run once with --record,
+   and commit it
+
+electrical (port buffers), clocks (port skew, 24 of 24), faults (4 of 4: both tie moves
+fail equivalence and the gate-level IDENT read) and every other check passed; record fails
+only because no ``frevo_mmu_compact`` rows are committed, which the release build's
+``--record`` writes. The port skew limit is therefore met on this build, although the
+branch through ``clkbuf_6_14__f_clk`` read above (95.5 ps) is this build's; the first
+build's 76.2 ps is not explained, and ``flow/compact/port_skew.tcl`` stays out of the
+flow. The views were not written again on this build.
