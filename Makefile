@@ -9,7 +9,7 @@ THREADS ?= 4
 
 PYTHON_EXE ?= python3
 
-.PHONY: base-compare eco1-base-compare handoff-figures all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case mbist-sdc-case model signoff signoff-command signoff-scripts bist-log clean
+.PHONY: base-compare eco1-base-compare handoff-figures macro-report all ci ci-flow check-design check-early check-floorplan reset-sim reset-sim-case scan-sim scan-sim-case mbist-sdc-case model signoff signoff-command signoff-scripts bist-log clean
 
 all: place
 
@@ -98,7 +98,7 @@ FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(BUILD)/final/frevo_mmu.v
 
 signoff: signoff-command signoff-scripts views bist-log route-report group-report congestion-report check-abstract-case handoff-figures \
-         base-compare eco1-signoff eco1-base-compare compact-signoff
+         macro-report base-compare eco1-signoff eco1-base-compare eco1-macro-report compact-signoff
 
 # The rebuilt release 1.0 database against the digests of its release run
 base-compare: final
@@ -108,6 +108,9 @@ base-compare: final
 # release run
 eco1-base-compare: eco1-final eco1-views
 	set -o pipefail; scripts/base_compare.sh $(BUILD) eco/release_1.1.sha256 "release 1.1" | tee $(BUILD)/base_compare_eco1.txt
+
+# Worst paths to the macro inputs, by flow.mk's rule on the final database
+macro-report: final
 
 # Figures of the Integration Notes, printed from this build. A figure that
 # cannot be found fails the target.
@@ -131,8 +134,11 @@ bist-log: views
 	  printf '%-40s %10d  %s\n' "$$view" $$(stat -c %s "$$view") $$(sha256sum "$$view" | cut -d' ' -f1); \
 	done >> manifest.txt
 
+# SIGNOFF_FLAGS=--record renews the block's rows of runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-command: final
-	signoff run $(CONFIG) -j 12 --out $(BUILD)/signoff/frevo_mmu
+	signoff run $(CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/frevo_mmu
 
 signoff-scripts: final
 	mkdir -p $(BUILD)/final

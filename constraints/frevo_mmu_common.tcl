@@ -151,6 +151,17 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM and register file views are typical only, so they take 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
+# The SRAM and register file views are typical only, so they take 10%, on
+# their read arcs and on the setup and hold checks of every input. The early
+# factor scales hold checks, so both check factors are 1.10.
+set macro_cells [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
+
+# Releases 1.0 and 1.1 were laid out before the checks took the derate. Their
+# flow stages set MACRO_CHECK_DERATE to 0, so that make rebuilds them as
+# released; sign-off and every other build apply it.
+if {![info exists ::env(MACRO_CHECK_DERATE)] || $::env(MACRO_CHECK_DERATE)} {
+    set_timing_derate -early 1.10 -cell_check $macro_cells
+    set_timing_derate -late  1.10 -cell_check $macro_cells
+}

@@ -165,3 +165,13 @@ eco1-route-report: $(ECO1_FINAL)
 	FLOW_STAGE=6_final FLOW_IMAGE=$(FLOW_WORK)/frevo_mmu_eco1_routed.png \
 	  FLOW_NEW_CELLS='^(eco1_|spare_|ident_revision_)' \
 	  $(ECO1_ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
+
+# ---------------------------------------------------------------------------
+# Macro input checks and path groups of the ECO by the sign-off constraints
+# ---------------------------------------------------------------------------
+
+.PHONY: eco1-macro-report
+
+eco1-macro-report: $(ECO1_FINAL)
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=eco1 macro-report
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=eco1 group-tables

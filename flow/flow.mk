@@ -17,9 +17,11 @@ FLOW_THREADS   = 12
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Releases 1.0 and 1.1 were laid out before the macros' setup and hold checks
+# took their derate, so their stages leave it off and rebuild as released.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-       NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+       NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" MACRO_CHECK_DERATE=0
 
 # Both corners from the clock tree on, so that hold is repaired at the fast one
 ORFS_CORNERS = $(ORFS) CORNERS="WC BC"
@@ -124,6 +126,23 @@ route-report: final
 	  $(ORFS_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route
 
 # ---------------------------------------------------------------------------
+# Macro input checks with and without their derate
+# ---------------------------------------------------------------------------
+
+.PHONY: macro-report
+
+# Every mode at both corners, one session each, on the variant's final
+# database, which must exist
+macro-report:
+	for mode in func mbist shift; do \
+	  for corner in WC BC; do \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner $(ORFS_CORNERS) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/report_macro_checks.tcl RUN_LOG_NAME_STEM=macro_checks_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+	grep -H "^macro checks" $(FLOW_LOGS)/macro_checks_*.log > $(FLOW_REPORTS)/macro_checks.txt && cat $(FLOW_REPORTS)/macro_checks.txt
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
@@ -207,7 +226,7 @@ check-abstract-case: views
 # Worst slack by path group
 # ---------------------------------------------------------------------------
 
-.PHONY: group-report
+.PHONY: group-report group-tables
 
 GROUPS_DIR = $(FLOW_REPORTS)/groups
 
@@ -215,6 +234,10 @@ GROUPS_DIR = $(FLOW_REPORTS)/groups
 # The stock run target keeps the status of its log pipe, so a missing report
 # is what fails the rule.
 group-report: final
+	$(MAKE) --no-print-directory -f flow/flow.mk group-tables
+
+# On the variant's final database, which must exist
+group-tables:
 	mkdir -p $(GROUPS_DIR)
 	for mode in func mbist shift; do for corner in WC BC; do \
 	  report=$(GROUPS_DIR)/$${mode}_$$corner.txt; rm -f $$report; \

@@ -19,7 +19,10 @@ read_db $odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # The mode constraints source their common part from the project's root.
+# The macro checks take their derate here, as at sign-off, even where the
+# layout was built without it.
 cd $::env(PROJECT_ROOT)
+set ::env(MACRO_CHECK_DERATE) 1
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/frevo_mmu_$mode.sdc
 if {$spef eq "placement"} {

@@ -15,6 +15,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# The chip times the block by the sign-off constraints, so the macro checks
+# take their derate here even where the layout was built without it.
+set ::env(MACRO_CHECK_DERATE) 1
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/frevo_mmu_$mode.sdc
 write_sdc -no_timestamp $views/frevo_mmu_$mode.sdc
