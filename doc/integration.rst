@@ -67,7 +67,8 @@ Frevo-MMU Interface, section 10.
    Port          Active       Requirement
    ============  ===========  ===============================================================
    ``rst_n``     Low          Asynchronous. Synchronized inside by two ``clk`` flip-flops.
-                              Must stay low for at least four ``clk`` cycles.
+                              Must stay low for at least 16 ``clk`` cycles (Frevo-MMU
+                              Interface, section 2).
    ``hresetn``   Low          Both edges synchronous to ``hclk``, from the core's reset
                               synchronizer on ``hclk``, arriving within the AHB input budget
                               of 900 ps. It is the slave's synchronous reset with no

@@ -12,12 +12,15 @@ are in the Frevo-MMU Specification.
 Every port except the clocks and resets is registered at the block boundary. A transfer
 takes place on a rising edge of its clock at which both valid and ready are high. Cycle
 numbers count edges of ``clk``. A request accepted at edge T is said to be accepted in cycle
-T. Multi-bit fields are little-endian, and bit 0 of a memory word is bit 0 of its lowest
-byte.
+T. An output given in cycle T is loaded into its register at edge T and holds until edge
+T+1, so it is first sampled outside the block at edge T+1. A ready output that falls at
+edge T therefore stops transfers from edge T+1 on. Multi-bit fields are little-endian, and
+bit 0 of a memory word is bit 0 of its lowest byte.
 
 While a valid output is low, every data output of the same group is driven to zero, so
 that the outputs are defined in every cycle. The groups are the lookup response, the done
-event, the L2 request and the AHB read data.
+event and the L2 request. ``hrdata`` has no valid, and it is zero except in the cycle in
+which a read completes with OKAY.
 
 2. Clocks and Resets
 --------------------
@@ -37,11 +40,15 @@ The block has two clocks that are asynchronous to each other.
                         ``hclk`` and meet the AHB input budget.
    ============  =====  ==================================================================
 
+Around a change of ``rst_n``, ``clk`` edges are numbered from the first edge after the
+change, which is edge 1.
 The core domain enters reset at the third ``clk`` edge after ``rst_n`` falls and leaves it
 at the third ``clk`` edge after ``rst_n`` rises, because ``rst_n`` passes a two-stage
 synchronizer and one distribution register. Its reset state is described in section 10.
 ``rst_n`` may assert at any time, and must stay low for at least 16 ``clk`` cycles, so
-that the fabric side of the AHB handshake sees every core reset.
+that an AHB handshake request that is open at the reset is withdrawn before the core
+domain leaves reset. The AHB slave sees the core reset through a synchronizer on ``hclk``,
+and the withdrawal takes up to about 12 ``clk`` cycles.
 
 3. Lookup Ports
 ---------------
@@ -81,29 +88,41 @@ compares VA[47:20] and the context in every way. The outcome is one of the follo
 - Miss. No entry matches and the miss has been recorded. Exactly one done event for it
   follows later on the same port.
 - Retry. Nothing was recorded, and the core may send the lookup again in any later cycle.
-  A lookup gets retry when its TLB macros are taken by a fill or sweep access in the cycle
-  in which it would read them, or when it misses and its thread already has four misses
-  recorded or the two-entry miss buffer is full.
+  A lookup accepted in cycle T reads its TLB at edge T+1. It gets retry when a fill or a
+  sweep takes the TLB's macros at that edge, or when it misses and its thread already has
+  four misses recorded or the two-entry miss buffer is full.
 
 ``rsp_pa`` and ``rsp_attr`` are zero for miss and retry. The response never depends on the
 thread except through the context, since entries are tagged by context and not by thread.
 
+A fill takes the macros of its TLB at two edges. It reads the set at the first, and writes
+the chosen way (section 8.5) two edges later. A lookup can read at the edge between them,
+and it then sees the TLB without the fill. A TLB takes at most one fill every four cycles,
+so with fills back to back its macros are taken at every second edge. No bound is given on
+the retries of a lookup. A lookup that is sent again in step with a stream of fills can get
+retry for as long as the stream lasts.
+
 3.2 Ready
 ~~~~~~~~~
 
-``req_ready`` is a registered output and does not depend on ``req_valid``. It is low in
-the following cases, on both ports:
+``req_ready`` is a registered output and does not depend on ``req_valid``. It falls and
+rises again in the following cases, on both ports, with edges counted as in sections 1
+and 2.
 
-- while the core domain is in reset;
-- from the cycle after a demap is accepted until the cycle after its sweep ends;
-- from the cycle after a BIST run starts until the run ends.
+- Ready falls at the fourth ``clk`` edge after ``rst_n`` falls, and rises at the fourth
+  edge after ``rst_n`` rises, one edge after the core domain leaves reset. The first
+  request is then accepted at the fifth edge.
+- Ready falls at the edge that accepts a demap, and rises when the demap is complete
+  (section 4).
+- Ready falls at the second edge after the start of a BIST run is sampled, and rises at
+  the edge after ``bist_done`` rises (section 7.1).
 
 3.3 Done Events
 ~~~~~~~~~~~~~~~
 
 Each miss response is followed by exactly one done event on the same port with the same
 thread. A port gives at most one done event per cycle, and both ports can give one in the
-same cycle.
+same cycle. A thread gets at most one done event per cycle, over both ports together.
 
 - ``done_fault`` = 0 means that the core should send the lookup again. Either the
   translation has been written into that port's TLB no later than the cycle of the done
@@ -145,16 +164,18 @@ entry's page size. A context demap removes every entry of the context. A demap a
   whose VA[47:28] equals the demap's (the page size is unknown until the walk ends). A walk
   is in flight from its start until its fill has been written. The misses of a cancelled
   walk get done events with ``done_fault`` = 0;
-- empties the walk cache, and no bucket whose L2 read was requested before the demap is
+- empties the walk cache, and no bucket read from the L2 before the demap (section 8.4) is
   written into the walk cache after it.
 
-``ls_demap_ready`` is low in reset, during a BIST run, and from the cycle after a demap is
-accepted until the cycle after its sweep ends. The sweep starts once every fill that was
-not cancelled has been written, and takes 130 cycles (128 set reads and two cycles to
-clear the last matches). A lookup accepted in the same cycle
-as a demap is ordered before it. Every lookup accepted later is answered after the sweep,
-so it never uses a removed entry. The return of ``ls_demap_ready`` shows that the demap is
-complete.
+``ls_demap_ready`` is low in the same cases as ``req_ready`` (section 3.2). A demap
+accepted at edge T lowers ``ls_demap_ready`` and both lookup ready outputs at edge T. On
+an idle block, with no walk in flight and no fill waiting to be written, they rise again at
+edge T+136, so the next lookup or demap is accepted at edge T+137. Fills that were not
+cancelled are written before the sweep, and they delay the rise by the time taken to write
+them. A lookup accepted at the same edge as a demap is ordered before it. It reads the TLB
+as it stood before the sweep and gets hit or miss, or retry if a fill takes the macros at
+its read. Every lookup accepted later is answered after the sweep, so it never uses a
+removed entry. The return of ``ls_demap_ready`` shows that the demap is complete.
 
 5. L2 Port
 ----------
@@ -205,7 +226,9 @@ The AHB-Lite slave on the east edge is clocked by ``hclk``. It takes word transf
    ===============  ====  =====  ============================================================
 
 A transfer whose ``hsize`` is not 2, whose ``haddr[1:0]`` is not zero, or whose address is
-not in the map below gets an ERROR response and has no effect.
+not in the map below gets the two-cycle ERROR response with no wait state before it, and
+has no effect. While no transfer to the block is in its data phase, ``hreadyout`` is high
+and ``hresp`` is OKAY.
 
 6.1 Register Map
 ~~~~~~~~~~~~~~~~
@@ -235,8 +258,8 @@ configuration word is 64 bits wide and is written in two halves.
   into the table store, sets or clears the enable of that thread and page size from bit 31,
   empties the walk cache, and clears the held half. The write completes once the core
   domain has done all of this.
-- A write of TABLE_HI[n] with no held low half, or with one held for another word, gets an
-  ERROR response and changes nothing.
+- A write of TABLE_HI[n] with no held low half, or with one held for another word, gets one
+  wait state with OKAY followed by the two-cycle ERROR response, and changes nothing.
 - A read of TABLE_LO[n] or TABLE_HI[n] returns the stored word, with bit 31 of the high
   half taken from the enable. The held low half is never read back.
 
@@ -246,11 +269,15 @@ reset. FAIL is the OR of BIST_FAIL. BIST_FAIL is cleared when a run starts.
 
 Every access that reaches core-domain state (a TABLE_HI write, any TABLE read, any BIST
 register access) crosses to the core domain through a handshake and inserts wait states.
-It gets an ERROR response when the core domain is in reset at any time during the
-handshake, and never stalls the fabric. A TABLE_HI write that reached the core domain
-before the reset may still have been stored, so software must write the word again after
-a core reset in any case. A TABLE_HI write or a TABLE read during a BIST run also gets
-ERROR and has no effect.
+It gets an ERROR response when the slave sees the core reset at any time during the
+handshake, and never stalls the fabric. The slave sees the core reset through a two-flop
+synchronizer on ``hclk``, up to about two ``hclk`` cycles late at both of its edges. An
+access whose address phase is sampled less than about two ``hclk`` cycles after the core
+reset synchronizer releases (at the second ``clk`` edge after ``rst_n`` rises) can
+therefore still get ERROR. A TABLE_HI write that reached the core domain before the reset
+may still have been stored, so software must write the word again after a core reset in
+any case. A TABLE_HI write or a TABLE read during a BIST run also gets ERROR and has no
+effect.
 
 6.2 Identification Register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,8 +310,8 @@ fabric reset never cuts a transfer that the core domain has already seen. A hand
 is open when ``hresetn`` asserts completes in the core domain, and its response is dropped.
 The first transfer after ``hresetn`` rises is accepted in its address phase. If it crosses
 to the core domain, its data phase waits until the old handshake has ended. A TABLE_LO
-write, an IDENT access (release 1.1) and a transfer that gets ERROR at the bus side
-complete without waiting.
+write, an IDENT access (release 1.1) and a transfer that gets ERROR at the bus side do not
+wait for the old handshake.
 
 7. Test Ports
 -------------
@@ -308,11 +335,15 @@ The test ports are driven by the core's test controller on the east edge.
 ~~~~~~~~~~~~
 
 A run is started by a rising edge of ``bist_start`` (sampled on ``clk``) or by a write of
-BIST_CTRL bit 0. A start while a run is in progress is ignored, and starts from both
-sources in one cycle start one run. The block first drains: lookup and demap ready go low,
-a demap in progress finishes, every recorded miss is walked and gets its done event, and
-every L2 response is received. The march test then runs on all 17 macros and compares the
-read data. At the end, ``bist_done`` rises, BIST_FAIL holds the result, and the core domain
+BIST_CTRL bit 0. A rising edge counts when ``bist_start`` is first sampled high at or after
+the second ``clk`` edge after ``rst_n`` rises, so a level held high through a core reset
+starts no run. A start while a run is in progress is ignored, and starts from both sources
+in one cycle start one run. The block first drains. Lookup and demap ready fall at edge
+S+2, where S is the edge that first samples ``bist_start`` high, so a lookup or demap can
+still be accepted at edges S+1 and S+2, and such a demap is complete before the drain
+ends. A demap in progress finishes, every recorded miss is walked and gets its done event,
+and every L2 response is received. The march test then runs on all 17 macros and compares
+the read data. At the end, ``bist_done`` rises, BIST_FAIL holds the result, and the core domain
 is in the state that follows a core reset, with every table disabled. The table
 configuration must be written again after a run.
 
@@ -405,10 +436,17 @@ L2 and the cached copy replaced, so that an entry written into memory after a fa
 found on the next walk. The walk cache is emptied by every demap and every table
 configuration write, so the L2 traffic and not the translation is all that it changes.
 
+No bucket read from the L2 before a demap or a TABLE_HI write is written into the walk
+cache after it. For demaps and TABLE_HI writes alike, a bucket counts as read in the first
+cycle in which ``l2_req_valid`` is high for it, not at its acceptance by the L2. A demap
+accepted in cycle T comes after every bucket read in cycle T+1 or earlier. A TABLE_HI
+write takes effect in the core domain at a point between its address phase and its
+completion, so the order between it and a bucket read in that interval is free.
+
 The walk cache holds 64 buckets, indexed by bits 11:6 of the bucket address. A probe is
 served without an L2 request when its bucket was read from the L2 by an earlier probe
 whose walk has given its done events, no bucket of the same index has been read from the
-L2 since, no demap or TABLE_HI write has been accepted since, and the bucket holds a
+L2 since, no demap or TABLE_HI write has come after that read, and the bucket holds a
 matching entry.
 
 8.5 TLB Fill and Replacement
@@ -429,8 +467,8 @@ Where requests meet on one address or resource, the outcome is as follows.
    ==================================  =========================================================
    Case                                Outcome
    ==================================  =========================================================
-   Lookup and fill or sweep of the     The lookup gets retry.
-   same TLB in one cycle
+   Lookup and fill or sweep access of  The lookup gets retry (section 3.1).
+   its TLB at its read edge
    Misses on both ports in one cycle   Both are recorded if there is room, the instruction miss
                                        first. If only one fits, the data lookup gets retry. With
                                        the same context and page, the data miss joins the walk
@@ -462,9 +500,10 @@ the walk cache, the miss queues and the walk slots, stops a BIST run and clears 
 BIST_FAIL. Misses recorded before it get no done event. Responses in the lookup pipeline
 are dropped. The table store keeps its contents, but every table is disabled. During the
 reset every ready output is low, ``l2_req_valid``, ``rsp_valid``, ``done_valid`` and
-``bist_done`` are low, and AHB accesses to core-domain state get ERROR. The lookup ports
-accept a request in the first cycle in which ready is high again, and a miss then faults
-until a table is enabled. The fabric domain, including a held low half, is unchanged.
+``bist_done`` are low, and AHB accesses to core-domain state get ERROR (section 6.1).
+Ready rises again one edge after the core domain leaves reset (section 3.2), and a miss
+then faults until a table is enabled. The fabric domain, including a held low half, is
+unchanged.
 
 A fabric reset returns the AHB slave to idle and clears the held low half. The core domain
 is unchanged, and a handshake in progress completes there (section 6.3). ``hreadyout`` is

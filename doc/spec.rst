@@ -193,8 +193,10 @@ them, and a beat that arrives with no request outstanding for its id is ignored.
 sweep or a BIST run in progress is abandoned, which is safe because every valid bit and
 every enable is cleared. An AHB access to core-domain state that is open, or that starts
 while the core domain is in reset, ends with ERROR once the synchronized core reset reaches
-the slave. In the first cycle after the core domain leaves reset both lookup ports accept,
-and a miss then faults without an L2 request until a table is enabled.
+the slave. The ready outputs are registers under the unit reset, so they rise at the edge
+after the core domain leaves reset, and at the edge after ``bist_done`` rises at the end of
+a BIST run (Frevo-MMU Interface, section 3.2). A miss then faults without an L2 request
+until a table is enabled.
 
 A fabric reset in mid-traffic returns the slave to idle, with ``hreadyout`` high and
 ``hresp`` OKAY, and clears the held low half. A handshake that is open completes in the
@@ -268,30 +270,40 @@ for a stage that timing closure may need. The valid bits are sampled at the edge
 the macros. Sampled a cycle later, a fill into an invalid way between the read and the
 compare could make the old tag of that way hit.
 
-A lookup gets retry when its macro read (edge 1) falls in a cycle taken by a fill or a
-sweep access, or when it misses and the miss queue has no room (section 5.1). Every
-accepted lookup gets exactly one response, in order.
+A lookup gets retry when its macro read (edge 1) falls at an edge at which a fill or a
+sweep access takes the macros, or when it misses and the miss queue has no room (section
+5.1). Every accepted lookup gets exactly one response, in order.
 
 3.2 Ready
 ~~~~~~~~~
 
-``req_ready`` is a registered output. It is low in reset, and otherwise it follows the
-inverse of a block signal from the demap unit one cycle late. The block signal is high
-from the cycle in which a demap is accepted until its sweep ends, and from the start of a
-BIST run to its end. Ready therefore falls in the cycle after each of these begins, so a
-lookup accepted in the same cycle as a demap is ordered before it.
+``req_ready`` is a registered output. It is reset by the unit reset, and otherwise it
+loads the inverse of a block signal from the demap unit at every edge. The block signal is
+high from the cycle that ends at the edge accepting a demap until the demap unit returns to
+idle after the sweep, and while the BIST controller drains the block and runs. Ready
+therefore falls at the edge that accepts a demap, so a lookup accepted at the same edge is
+ordered before it. The edges at the ports are given in the Frevo-MMU Interface, section
+3.2.
 
 3.3 Fill
 ~~~~~~~~
 
-A fill from the fill buffer takes the TLB's macros for two consecutive accesses. The first
-reads the set in every tag macro. In the cycle after it, the tag words are compared with
-the fill's context and VA, and the way is chosen by the rules of the Frevo-MMU
-Interface, section 8.5 (the way of an entry with the same context and VA, else the
-lowest-numbered invalid way, else the way of the round-robin pointer, which then
-advances). The second access writes the tag and data words of that way, and the
-valid bit is set at the same edge. ``fill_done`` pulses with the fill's tag in the cycle
-after the write.
+A fill from the fill buffer takes the TLB's macros at two edges with a free edge between
+them. A fill accepted at edge F loads its set into the access registers, and every tag
+macro reads the set at edge F+1, where the valid bits and the round-robin pointer of the
+set are sampled. In the cycle after the read, the tag words are compared with the fill's
+context and VA, and the way is chosen by the rules of the Frevo-MMU Interface, section 8.5
+(the way of an entry with the same context and VA, else the lowest-numbered invalid way,
+else the way of the round-robin pointer, which then advances). The write of the tag and
+data words of that way is loaded into the access registers at edge F+2 and takes the
+macros at edge F+3, where the valid bit is set and ``fill_done`` is loaded with the fill's
+tag.
+
+Lookups accepted at edges F and F+2 get retry. A lookup accepted at edge F+1 reads the
+macros at edge F+2, between the fill's read and write, and samples the tags and valid bits
+of that edge, so it sees the TLB as it was before the fill. ``fill_ready`` is low in the
+three cycles from edge F, so a TLB takes at most one fill every four cycles, and with
+fills back to back the macros are taken at every second edge.
 
 At the sustained walk rate of section 13, a TLB that is filled by every walk loses two of
 every five access cycles to fills (estimate), and lookups in those cycles get retry.
@@ -514,29 +526,40 @@ A cached bucket is used only when it holds a matching entry. Otherwise the bucke
 from the L2 and the cached copy is replaced, so that an entry written into memory after a
 fault is found by the next walk.
 
-Every demap and every committed TABLE_HI write clears every valid bit. A demap also clears
-the write permission of every slot with an L2 read outstanding, so no bucket read before
-the demap is written into the walk cache after it. The walk cache changes only the L2
-traffic, never the translation.
+Every demap and every committed TABLE_HI write clears every valid bit and withdraws the
+write permission of every busy slot. A slot regains it only when it loads its next L2
+request, so no bucket read before the demap or the write is written into the walk cache
+after it. The Frevo-MMU Interface, section 8.4, gives the cycle from which a bucket counts
+as read. The walk cache changes only the L2 traffic, never the translation.
 
 8. Demap
 --------
 
-``u_demap`` accepts a demap when ``ls_demap_valid`` and ``ls_demap_ready`` are high. The
-demap then goes through these steps.
+``u_demap`` accepts a demap when ``ls_demap_valid`` and ``ls_demap_ready`` are high. A
+demap accepted at edge T then goes through the following steps, of which steps 2 to 5 take
+at least one cycle each.
 
-1. In the cycle of acceptance the block signal rises, so both lookup ports and the demap
-   port show ready low from the next cycle.
-2. Every walk in flight is compared with the demap (section 6.5), and the matching ones
-   are marked cancelled, in their slots and in the fill buffer. The walk cache is emptied
-   and the walk cache write permissions are withdrawn (section 7).
-3. The fills in the fill buffer that were not cancelled are written. Fills of walks that
-   end later wait until the sweep is over.
-4. Once the fill pipeline is empty, both TLBs are swept together, which takes 128 cycles
-   (section 3.4).
-5. The block signal falls when the sweep ends, and ready returns in the cycle after.
+1. The acceptance raises the block signal in the cycle that ends at edge T, so both lookup
+   ports and the demap port show ready low from edge T.
+2. In the cycle that starts at edge T every walk in flight is compared with the demap
+   (section 6.5), and the matching ones are marked cancelled, in their slots and in the
+   fill buffer. The walk cache is emptied and the walk cache write permissions are
+   withdrawn (section 7). No fill is sent to a TLB in this cycle.
+3. The unit waits until every fill that was in the fill buffer at the compare and was not
+   cancelled has been written and reported by ``fill_done``.
+4. The unit stops sending fills and waits until every fill sent to a TLB since the compare
+   has been written. Fills not yet sent wait until the sweep is over.
+5. The unit raises ``sweep_start`` for one cycle, and both TLBs are swept together, one set
+   per cycle (section 3.4). On an idle block set 0 is loaded into the access registers at
+   edge T+4 and set 127 at edge T+131, and the valid bits of set 127 are cleared at edge
+   T+134.
+6. The unit returns to idle at the edge after the last clear, the block signal falls, and
+   ready rises at the next edge, edge T+136 on an idle block. Each fill that steps 3 and 4
+   wait for delays this by the time taken to write it.
 
-A demap in progress when a BIST run starts is finished before the drain completes.
+Between acceptance and the sweep the macros are taken only by fills and by a lookup
+accepted at edge T, which reads at edge T+1 and is answered from the TLB as it stood. A
+demap in progress when a BIST run starts is finished before the drain completes.
 
 9. AHB Slave and Table Configuration
 ------------------------------------
@@ -765,7 +788,8 @@ and checks the hit itself.
 
 The interface specification leaves the following points open, and the models
 fix them as stated. Each rule is one that the RTL must follow, and the
-specification should state it.
+specification should state it. Rules 9 and 10 are given with the RTL's
+timing, which the lookup pipeline model simplifies (section 11.4).
 
 #. A free slot starts the oldest unstarted miss of a thread. The order
    between threads is free. When a miss is started, its context and page are
@@ -787,9 +811,7 @@ specification should state it.
 #. A bucket counts as read from the first cycle in which ``l2_req_valid`` is
    high for it, not from its acceptance. A demap or a TABLE_HI write blocks
    caching of every bucket read before it, and empties the walk cache. The
-   interface specification states the block for demaps in its demap section
-   and for both in its walk cache paragraph, and should give this one point
-   in time for both.
+   Frevo-MMU Interface, section 8.4, gives this point for both.
 #. The demap compare runs in the cycle of acceptance against the walk slots,
    the fill buffer and the fill write stage, and takes effect at the next
    edge wherever the walk's result is then. A walk that ends at that edge is
@@ -797,13 +819,18 @@ specification should state it.
    acceptance is in the TLB and is removed by the sweep.
 #. The cancel compare uses the context and VA[47:28], never the exact page,
    because a walk of one page can end with a large page that covers another.
-#. Fills go on between demap acceptance and the start of the sweep, and the
-   sweep starts at the first edge at which no uncancelled fill is in the
-   buffer or the write stage and the macro is free. During the sweep the
-   macro is taken at every edge, so fills wait.
-#. A fill reads the set and writes one edge later. The way is chosen from the
-   tags read and the valid bits of that same cycle. The round-robin pointer
-   advances only when it chose the way.
+#. Fills go on between demap acceptance and the start of the sweep. The
+   sweep starts once every uncancelled fill that was in the buffer at the
+   compare, and every fill sent to a TLB after it, has been written. The
+   demap unit takes at least one cycle for each of its steps (section 8),
+   so on an idle block the sweep reads its first set at the fifth edge
+   after acceptance. During the sweep the macro is taken at every edge, so
+   fills wait.
+#. A fill reads the set at one edge, chooses the way in the next cycle, and
+   writes at the edge after that, so a lookup can read at the edge between
+   (section 3.3). The way is chosen from the tags read and the valid bits
+   sampled at the read edge. The round-robin pointer advances only when it
+   chose the way.
 #. A lookup's hit uses the tags read at its macro edge and the valid bits of
    that same cycle, after any sweep clear at that edge.
 #. The miss buffer's room check counts the entry that drains into the store
@@ -820,12 +847,14 @@ stated.
   pipeline model passes with either one removed and fails with both removed,
   and the walk protocol model passes without the cancel. The specification
   keeps both. The testbench should cover each.
-* With the timing of rules 7 and 9, the macro is taken by a fill or by the
-  sweep at every edge from the edge after acceptance to the end of the sweep.
-  A lookup accepted in the same cycle as a demap therefore gets retry in
-  this timing. Dropping ready one cycle later than specified also passes the
-  model, because every lookup in that window gets retry. Ready low remains
-  necessary wherever the RTL can leave the macro idle in that window.
+* With the timing of rule 9, the macros are idle at the edges between the
+  acceptance of a demap and its sweep, except for fills and for a lookup
+  accepted at the same edge as the demap, which reads at the edge after
+  it. That lookup is answered from the TLB as it stood, with hit or miss,
+  or with retry when a fill takes the macros at its read. Ready must
+  therefore fall at the accepting edge. In the lookup pipeline model, whose
+  sweep starts earlier (section 11.4), dropping ready one cycle later also
+  passes, because every lookup in that window gets retry there.
 
 11.4 What the Models Leave Out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -874,6 +903,19 @@ the second TLB's fill pipeline (the same module), large pages and L2 beats
 (both in the walk protocol model), the response stages after the macro read,
 and the queue depth of four. In the double miss part every lookup misses and
 one walk stands for all slots.
+
+The lookup pipeline model does not have the RTL's timing of rules 9 and 10.
+In the model a fill reads the set at one edge and writes at the next, and
+the next fill may read at the edge after the write, so the free edge between
+a fill's read and write and the limit of one fill every four cycles (section
+3.3) are left out, and no lookup reads between a fill's read and write. The
+sweep starts at the first edge after acceptance at which no uncancelled fill
+is in the buffer or the write stage and the macro is free, and a set is
+cleared at the edge after its read, where the RTL clears it two edges after
+the read. The idle edges before the sweep of section 8 are therefore left
+out too, and a lookup accepted at the same edge as a demap always gets
+retry. Under its own timing the model checks the order of fills, cancel,
+sweep and lookups, with the properties of section 11.2.
 
 11.5 Counterexamples
 ~~~~~~~~~~~~~~~~~~~~
