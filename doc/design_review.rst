@@ -113,7 +113,7 @@ concrete case worked through it (rows R from the first reading, rows S from a se
      - A lookup accepted after a demap, while the sweep waits for the fill pipeline to empty,
        hits the translation that the demap removes.
      - High
-     - Lookup ready is low from the cycle after the demap is accepted until the sweep ends.
+     - Lookup ready falls at the edge that accepts the demap and rises after the sweep ends.
      - test=demap
    * - S2
      - A bucket cached before software wrote the missing entry into memory is used again on
