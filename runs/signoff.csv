@@ -7,7 +7,7 @@ frevo_mmu,core_area_um2,28119.7
 frevo_mmu,die_area_um2,29627.4
 frevo_mmu,excepted_endpoints,504
 frevo_mmu,exceptions,11
-frevo_mmu,hold_slack_ns,0.005614
+frevo_mmu,hold_slack_ns,0.002323
 frevo_mmu,max_delays_ns,1.25
 frevo_mmu,period_ns,1.25
 frevo_mmu,power_mw,81.052
@@ -25,7 +25,7 @@ frevo_mmu_eco1,core_area_um2,28119.7
 frevo_mmu_eco1,die_area_um2,29627.4
 frevo_mmu_eco1,excepted_endpoints,504
 frevo_mmu_eco1,exceptions,11
-frevo_mmu_eco1,hold_slack_ns,0.005662
+frevo_mmu_eco1,hold_slack_ns,0.002324
 frevo_mmu_eco1,max_delays_ns,1.25
 frevo_mmu_eco1,period_ns,1.25
 frevo_mmu_eco1,power_mw,81.0535
