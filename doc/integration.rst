@@ -323,18 +323,22 @@ minimum clock-to-output was 3.3 ps above it. The chip should keep that margin wh
 load differs from 10 fF.
 
 The SRAM and register file macros have only a typical timing view. The block signs off with
-a 10% derate on them at every corner, and the following figures rest on those views. They
-are estimates, and they are the block's own margins rather than figures at its ports.
+a 10% derate on them at every corner, on their read delays and on the setup and hold
+checks of every input (55 ps in place of the Liberty's 50 ps). The mode constraints of the
+views carry the same derates. The following figures rest on those views. They are
+estimates, and they are the block's own margins rather than figures at its ports. No input
+port reaches a macro input through logic alone, so the timing models do not depend on
+the macro checks.
 
-.. table:: Figures that rest on the typical macro views (run clean-3)
+.. table:: Figures that rest on the typical macro views (release 1.1, run clean-7)
 
    ===================================  ======  ===========  ===========================
    Figure                               Corner  Value        Where
    ===================================  ======  ===========  ===========================
    Worst macro read setup slack         SS      143.3 ps     Walk cache, low half
-   Worst macro write setup slack        SS      184.1 ps     Walk cache, high half
+   Worst macro write setup slack        SS      179.1 ps     Walk cache, high half
    Worst macro read hold slack          FF      148.3 ps     Table store
-   Worst macro write hold slack         FF      7.3 ps       ITLB tag, way 1
+   Worst macro write hold slack         FF      2.3 ps       ITLB tag, way 1
    Macro power in the rail current      TT      63.4 mW      All 17 macros
    ===================================  ======  ===========  ===========================
 
@@ -492,21 +496,23 @@ Release 1.1 adds the identification register IDENT at AHB address 0x108 (Frevo-M
 Interface, section 6.2) and spare cells for later metal-only fixes, as an ECO on the
 release 1.0 layout. The pins, the outline, the placement of every 1.0 cell and the clock
 tree are unchanged, so the chip's floorplan, pin planning and grid of release 1.0 hold.
-The figures of sections 1 to 9 are those of release 1.0 (run clean-3). Release 1.1 is
-signed off on the build of run clean-6 (commit de24350), which gave the figures below; the
-release run on that build is release-2. The route of the ECO kept the wires of 52,235
+The figures of sections 1 to 9 are those of release 1.0 (run clean-3), except the macro
+figures of section 5. Release 1.1 was first signed off on the build of run clean-6 (commit
+de24350), with release run release-2. It is signed off again with the derated macro checks
+on the build of run clean-7 (commit d9c6c3c), which rebuilt the same layout and gave the
+figures below; the release run on that build is release-3. The route of the ECO kept the wires of 52,235
 untouched nets and routed the 215 changed nets and 25 held nets that the router's own rule
 check named, ``hclk`` and ``clknet_leaf_361_clk`` among them; the clock tree's cells and
 their placement are unchanged.
 
-.. table:: Release 1.1 figures (run clean-6)
+.. table:: Release 1.1 figures (run clean-7)
 
    ==============================  =================================================
    Figure                          Value
    ==============================  =================================================
    Setup at SS, func and mbist     +51.7 ps (release 1.0: +52.2 ps)
    Setup at SS, shift              +4.64 ns
-   Hold at SS, TT and FF           +26.6, +14.5 and +5.7 ps
+   Hold at SS, TT and FF           +26.6, +14.5 and +2.3 ps
    Power on the workload           81.05 mW (an estimate)
    Static IR drop, VDD             0.81%
    Cells added and removed         167 and 21, none moved or resized

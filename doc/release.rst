@@ -1,8 +1,9 @@
 Frevo-MMU Release Notes
 =======================
 
-Release 1.1 is the current release (section 4). Sections 1 to 3 describe release 1.0,
-on whose layout release 1.1 is an ECO.
+Release 1.1 is the current release (section 4), signed off with the macro checks
+derated by run clean-7. Sections 1 to 3 describe release 1.0, on whose layout release 1.1
+is an ECO.
 
 Release 1.0 of Frevo-MMU is the routed ASAP7 block ``frevo_mmu`` with its hand-off views,
 built from commit 782a080 by a ``make -k signoff`` from a clean checkout (run clean-3) and
@@ -118,7 +119,19 @@ run ``signoff run signoff/frevo_mmu_eco1.toml --release`` on that build (run rel
 gave SIGNOFF PASS. Its views, with their sizes and SHA-256, are listed in
 ``runs/release-2.rst``.
 
-.. table:: Release 1.1 figures (run clean-6)
+The sign-off now derates the setup and hold checks of the macro inputs by 10%, as the
+Specification (section 12.2) states, so each is checked at 55 ps in place of the Liberty's
+50 ps (commit d9c6c3c). Release 1.1 is signed off again under these checks by run clean-7,
+which rebuilt 1.0 and 1.1 from a clean checkout at that commit with the same netlist,
+placement, pins, SPEF (but its date line), Liberty models and LEF as the releases. Both
+configurations gave SIGNOFF PASS in ``func``, ``mbist`` and ``shift`` at SS, TT and FF, and
+the release run on that build (run release-3) gave SIGNOFF PASS. The layout needed no
+change. The worst macro write hold at FF, the ITLB tag of way 1, went from 7.3 ps to
+2.3 ps, and it is now the block's worst hold path. The hand-off views of 1.1 from this build
+differ from release-2's only in the constraint files, which carry the new derate, and in
+dates, paths and the flow's written SDC (``runs/clean-7.rst``).
+
+.. table:: Release 1.1 figures (runs clean-6 and clean-7)
 
    ================================  ==========================================
    Figure                            Value
@@ -137,7 +150,9 @@ gave SIGNOFF PASS. Its views, with their sizes and SHA-256, are listed in
    Router rule check markers         31, 13, 12, 8, 5, 0 over six checks
    Route time at 12 threads          40.9 min
    Setup at SS, func and mbist       +51.7 ps (release 1.0: +52.2 ps)
-   Hold at SS / TT / FF              +26.6 / +14.5 / +5.7 ps
+   Hold at SS / TT / FF              +26.6 / +14.5 / +2.3 ps with the
+                                     macro checks derated (clean-7),
+                                     +5.7 ps at FF before (clean-6)
    Equivalence with the 1.1 RTL      pass
    Bench, coverage, mutants          pass (IDENT: 220 transfers, no wait state)
    Routing and DRC                   pass, no marker

@@ -1625,8 +1625,10 @@ limits as release 1.0 and adds the ECO's own goals: at most 200 cells added, non
 and at most 300 nets rerouted (the changed nets and those that the route releases). Its
 ``[frozen]`` table starts from the rebuilt 1.0 database and keeps the ports, pins and
 their order, the outline, the placement of every 1.0 cell and the clock tree. It lists
-the 21 gates that the patch removes. Release 1.1 was signed off on the build of run clean-6 (commit de24350), and its
-release run is release-2.
+the 21 gates that the patch removes. Release 1.1 was signed off on the build of run
+clean-6 (commit de24350), with release run release-2, and again with the macro checks
+derated (section 12.2) on the build of run clean-7 (commit d9c6c3c), with release run
+release-3.
 
 18. Release 1.2
 ---------------

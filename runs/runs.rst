@@ -35,6 +35,9 @@ worst hold slack over the corners repaired.
    clean-5        make signoff     +51.7     0         +5.7       n/a       0      51,306   clean-5.rst
    clean-6        make signoff     +51.7     0         +5.7       n/a       0      51,306   clean-6.rst
    release-2      release run      +51.7     0         +5.7       n/a       0      51,306   release-2.rst
+   compact-1      GDS, sign-off    +34.7     0         +7.8       0         0      n/a      compact-1.rst
+   clean-7        make signoff     +51.7     0         +2.3       n/a       0      51,306   clean-7.rst
+   release-3      release run      +51.7     0         +2.3       n/a       0      51,306   release-3.rst
    =============  ===============  ========  ========  =========  ========  =====  =======  ==================
 
 Placed figures use ideal clocks and placement parasitics, cts-1 global route parasitics,
@@ -67,5 +70,12 @@ command's placed count.
 
 clean-5, clean-6 and release-2 give the sign-off figures of release 1.1
 (``signoff/frevo_mmu_eco1.toml``) on the ECO's final database; its route has no global
-route, so overflow is not given. clean-5 failed the grid and IR checks. The rows of
-``frevo_mmu_eco1`` in ``signoff.csv`` were recorded on the clean-6 build.
+route, so overflow is not given. clean-5 failed the grid and IR checks. clean-7 and
+release-3 give them again with the macro checks derated to 55 ps, on the same layout, and
+clean-7's sign-off of the rebuilt base gave +52.2 ps of setup and +2.3 ps of hold. The rows
+of ``frevo_mmu`` and ``frevo_mmu_eco1`` in ``signoff.csv`` were recorded again on the
+clean-7 build.
+
+compact-1 gives the flow's figures of the second compact build after its ECO stage (both
+corners loaded), before the macro checks were derated. Its sign-off passed every check but
+record, and its placed cell count was not taken.

@@ -29,6 +29,19 @@ release 1.0 layout. From 1.1 on, the views carry a maximum and a minimum timing 
 each corner, with the derate and the shortest clock-to-output paths that the 1.0 models
 left out.
 
+The sign-off derates the setup and hold checks of the macro inputs by 10% (55 ps in place
+of the Liberty's 50 ps), as the specification states, from commit d9c6c3c on. Run `clean-7`
+rebuilt releases 1.0 and 1.1 at that commit from a clean checkout with an empty build
+folder, with the targets of `make signoff` except `compact-signoff`. The rebuilt databases
+equal the releases in netlist, placement, pins, SPEF (but its date line), Liberty models and
+LEF, since the 1.0 and 1.1 stages keep the derate off (`MACRO_CHECK_DERATE=0`) and so
+rebuild the released layouts. Both configurations gave SIGNOFF PASS in `func`, `mbist` and
+`shift` at SS, TT and FF, the own scripts passed on both final netlists, and the release run
+`release-3` on that build gave SIGNOFF PASS. Release 1.1 meets the derated checks as
+delivered, with no ECO: its worst macro write hold at FF (ITLB tag, way 1) went from
++7.3 ps to +2.3 ps and is now the block's worst hold path (`make eco1-macro-report` prints
+both figures).
+
 The RTL and bench changes are patches in `eco/`, the netlist patch is `flow/eco1.tcl`, and
 the kept-wire route is `flow/eco_route_keep.tcl`. In `clean-6` the rebuilt 1.0 database
 equals release 1.0 in netlist, placement and pins, and its SPEF differs only in its date
@@ -46,17 +59,17 @@ connects them and stops if a supply pin stays open. The records of the ECO's att
 `runs/eco-3.rst` to `runs/eco-8.rst`, and the picture of the ECO with its new cells marked
 is `doc/images/frevo_mmu_eco1_routed.png` (run `clean-6`).
 
-| Release 1.1 figure | Limit or goal | Measured (`clean-6`) |
+| Release 1.1 figure | Limit or goal | Measured (`clean-7`, the same layout as `clean-6`) |
 |---|---|---|
 | Setup slack at SS, func and mbist | not negative | +51.7 ps (release 1.0: +52.2 ps) |
-| Hold slack at SS, TT and FF | not negative | +26.6, +14.5 and +5.7 ps |
+| Hold slack at SS, TT and FF, macro checks at 55 ps | not negative | +26.6, +14.5 and +2.3 ps (`clean-6`, at 50 ps: +5.7 ps at FF) |
 | IDENT reads, bench and final netlist | OKAY, no wait state, in every state | 220 transfers, at most 0 wait states |
 | Cells added, removed, moved, resized | at most 200 added, none moved | 167, 21, 0, 0 |
 | Nets rerouted | at most 300 | 250 of about 52,500 |
 | Cells placed, cell area | reported | 51,306, 7,120.2 um2 |
 | Power on the workload | reported | 81.05 mW (an estimate) |
 | Timing models against the block | no arc more optimistic | 0.00 ps on every compared arc at SS and FF |
-| Sign-off, three modes, three corners | SIGNOFF PASS | SIGNOFF PASS, base and ECO; release run PASS |
+| Sign-off, three modes, three corners | SIGNOFF PASS | SIGNOFF PASS, base and ECO; release run `release-3` PASS |
 
 Release 1.0 of Frevo-MMU was built from commit 782a080 by run `clean-3`, a `make -k signoff`
 from a clean checkout, run as successive make calls on one build while the checkout
@@ -121,6 +134,18 @@ estimates.
 
 Known weaknesses:
 
+- The worst hold path of release 1.1 at FF is a macro write (ITLB tag, way 1) with +2.3 ps
+  against the derated 55 ps check. It is met, but it is the block's least margin, and it
+  rests on the typical-only macro view.
+- The flow's written SDC (`frevo_mmu.sdc`, and `frevo_mmu_model.sdc` taken from it) has a
+  different digest in each clean build of the same 1.0 database (release-1, release-2 and
+  `clean-7`), at the same size. The released copies are not kept, so the differing lines
+  have not been read; the timing models written from it are byte-identical.
+- Rule 7 of the specification's protocol model rules (section 11.3) says that the cancel
+  compare covers the fill write stage. In the RTL a fill already sent to a TLB is not
+  cancelled; it is written and then removed by the sweep. The outcome is the same, but
+  the rule's text has not been corrected.
+
 - The 1.0 ECO stage routes the whole block again (37 minutes at 12 threads). The 1.1 ECO
   keeps the wires of untouched nets by routing the changed ones against them as special
   wires. The router does not keep corner spacing to those wires, so the route takes its
@@ -150,12 +175,14 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Pytho
 
 ## Use
 
-The test command is `bash .ci/run`, which took 8 minutes on this machine at commit 37e0e8b. It runs the
-design, bench, coverage and mutant checks in the background while it synthesizes,
-floorplans and places the block through global placement. It then holds the placed design
-to its constraints (`signoff --early`) and floorplan targets, runs the four-state reset
-simulation and the scan shift simulation, and shows that each of the three own checks
-fails on a bad input, as does the mbist constraints' check of the collar select pin.
+The test command is `bash .ci/run`, which passed in 24 minutes on this machine at commit
+34234a5, with an empty HOME and while a flow run shared the machine. It runs the design,
+bench, coverage and mutant checks of the block and of the compact derivative in the
+background while it synthesizes, floorplans and places both through global placement. It
+then holds the placed designs to their constraints (`signoff --early`) and floorplan
+targets, runs the four-state reset simulation and the scan shift simulation, and shows
+that each of the three own checks fails on a bad input, as does the mbist constraints'
+check of the collar select pin.
 
 | Target | Result |
 |---|---|
@@ -168,7 +195,8 @@ fails on a bad input, as does the mbist constraints' check of the collar select 
 | `make model` | the Murphi models of the walk protocol and the lookup pipeline |
 | `make reset-sim`, `reset-sim-case` | four-state reset simulation of the RTL in Icarus, and of a copy with a lost reset |
 | `make scan-sim`, `scan-sim-case` | scan shift simulation of the stitched netlist, and of a wrong chain list |
-| `make signoff` (with `-k`) | the flow to GDS, the sign-off command, the own scripts on the final netlist, the views, the BIST run logs, the routed, group and congestion reports, the abstract check and the hand-off figures, then the base comparison and the whole release 1.1 ECO with its sign-off (2 hours 34 minutes at 12 threads in `clean-5`) |
+| `make signoff` (with `-k`) | the flow to GDS, the sign-off command, the own scripts on the final netlist, the views, the BIST run logs, the routed, group, congestion and macro reports, the abstract check and the hand-off figures, then the base comparison, the whole release 1.1 ECO with its sign-off, and the compact derivative (`compact-signoff`, specification section 18, not yet signed off). Without `compact-signoff` it took 2 hours 59 minutes at 12 threads in `clean-7` |
+| `make macro-report`, `eco1-macro-report` | worst paths into the macro inputs in each mode at WC and BC, with the derate on their checks and at library values (the second also writes the ECO's group reports) |
 | `make eco1-src`, `eco1-synth` | release 1.1 sources (the 1.0 sources with the patches of `eco/`) and their synthesis |
 | `make eco1-patch`, `eco1-route`, `eco1-final` | the netlist patch on the 1.0 database, the kept-wire route and the final stage of the `eco1` variant |
 | `make eco1-signoff` | sign-off of release 1.1, own scripts on its netlist, its views in `build/views_eco1/` and its routed picture |
