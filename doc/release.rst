@@ -129,7 +129,8 @@ the release run on that build (run release-3) gave SIGNOFF PASS. The layout need
 change. The worst macro write hold at FF, the ITLB tag of way 1, went from 7.3 ps to
 2.3 ps, and it is now the block's worst hold path. The hand-off views of 1.1 from this build
 differ from release-2's only in the constraint files, which carry the new derate, and in
-dates, paths and the flow's written SDC (``runs/clean-7.rst``).
+dates, paths and the flow's written SDC (``runs/clean-7.rst``). The views of this build,
+with their sizes and SHA-256, are listed in ``runs/release-3.rst``.
 
 .. table:: Release 1.1 figures (runs clean-6 and clean-7)
 
