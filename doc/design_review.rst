@@ -45,8 +45,9 @@ concrete case worked through it (rows R from the first reading, rows S from a se
        finds no walk in flight, a queued fill writes after the sweep has passed its set, and
        a later lookup hits the stale translation.
      - High
-     - A walk is in flight until its last fill write, so queued fills are cancelled, and the
-       sweep starts only once the fill pipeline is empty.
+     - Matching walks and queued fills are cancelled. A fill already sent to its TLB is
+       written, and the sweep starts only once the fill pipeline is empty, so it removes
+       that fill if the demap covers it.
      - model lookup_pipeline, test=demap
    * - R5
      - BIST starts while walks run. L2 beats land in macros under test, so a good block

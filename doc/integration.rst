@@ -315,7 +315,7 @@ as the following table gives (worst arc of any group, model less block).
    ======  ========  ========  ====================  ====================
 
 The release 1.1 models are no more optimistic than the block on any compared arc (section
-11, runs eco-3 and clean-6). Clock-to-output is exact at the 10 fF of the
+11, run clean-7). Clock-to-output is exact at the 10 fF of the
 comparison. The tables keep the writer's slope, which leaves out the resistance of the pin
 wire, so at other loads they can be optimistic by a few picoseconds: with 20 fF the maximum
 clock-to-output of ``ls_done_fault`` was 5.8 ps below the block's at SS, and with 4 fF a
@@ -497,13 +497,12 @@ Interface, section 6.2) and spare cells for later metal-only fixes, as an ECO on
 release 1.0 layout. The pins, the outline, the placement of every 1.0 cell and the clock
 tree are unchanged, so the chip's floorplan, pin planning and grid of release 1.0 hold.
 The figures of sections 1 to 9 are those of release 1.0 (run clean-3), except the macro
-figures of section 5. Release 1.1 was first signed off on the build of run clean-6 (commit
-de24350), with release run release-2. It is signed off again with the derated macro checks
-on the build of run clean-7 (commit d9c6c3c), which rebuilt the same layout and gave the
-figures below; the release run on that build is release-3. The route of the ECO kept the wires of 52,235
-untouched nets and routed the 215 changed nets and 25 held nets that the router's own rule
-check named, ``hclk`` and ``clknet_leaf_361_clk`` among them; the clock tree's cells and
-their placement are unchanged.
+figures of section 5. Release 1.1 is signed off on the build of run clean-7 (commit
+d9c6c3c), with the macro checks derated as section 5 gives, and with release run
+release-3 on that build. The figures below come from that build. The route of the ECO
+kept the wires of 52,235 untouched nets and routed the 215 changed nets and 25 held nets
+that the router's own rule check named, ``hclk`` and ``clknet_leaf_361_clk`` among them.
+The clock tree's cells and their placement are unchanged.
 
 .. table:: Release 1.1 figures (run clean-7)
 
@@ -528,7 +527,7 @@ BUFx4, two NAND2x1, two NOR2x1, one AOI22x1 and one AO22x1, all LVT and ``dont_t
 with every input tied low to the cluster's TIELOx1 cell and every output open. The 55
 cells take 4.96 um2. They are named ``spare_CLUSTER_N`` and ``spare_CLUSTER_tielo``.
 
-.. table:: Spare cell clusters (runs eco-3 and clean-6)
+.. table:: Spare cell clusters (runs eco-3 and clean-7)
 
    ========  ===================================  ================
    Cluster   Unit                                 Centre (um)

@@ -160,12 +160,20 @@ A page demap removes every TLB entry, in both TLBs, whose context equals ``ls_de
 and whose original page contains the given VA, that is, whose VA agrees with it above the
 entry's page size. A context demap removes every entry of the context. A demap also:
 
-- cancels the fill of every walk in flight of the same context, for a page demap only those
-  whose VA[47:28] equals the demap's (the page size is unknown until the walk ends). A walk
-  is in flight from its start until its fill has been written. The misses of a cancelled
-  walk get done events with ``done_fault`` = 0;
+- cancels the fills of every walk of the same context, for a page demap only those whose
+  VA[47:28] equals the demap's (the page size is unknown until the walk ends). A walk's fill
+  into a TLB can be cancelled from the start of the walk until the fill is sent to that
+  TLB. The misses whose fill is cancelled get done events with ``done_fault`` = 0;
 - empties the walk cache, and no bucket read from the L2 before the demap (section 8.4) is
   written into the walk cache after it.
+
+A fill that was sent to its TLB at or before the edge that accepts the demap is written,
+and the sweep then removes it if the demap covers it. A walk of another page with the same
+VA[47:28] can therefore still fill, while no translation that the demap covers is left in
+a TLB. The fill of a walk that ends on the last beat of an L2 read, accepted at edge L, is
+sent at edge L+2 when no other fill waits for the same TLB. A demap accepted at edge L+1 or
+earlier then cancels it, and one accepted at edge L+2 or later does not. Other fills for
+the same TLB, and its limit of one fill every four cycles (section 3.1), delay the send.
 
 ``ls_demap_ready`` is low in the same cases as ``req_ready`` (section 3.2). A demap
 accepted at edge T lowers ``ls_demap_ready`` and both lookup ready outputs at edge T. On
@@ -476,7 +484,7 @@ Where requests meet on one address or resource, the outcome is as follows.
    Miss and the end of the walk it     The miss does not join, and is walked on its own later.
    matches, in one cycle
    Lookup and demap in one cycle       The lookup is ordered before the demap.
-   Demap and walks in flight           As section 4. Walks that don't match fill normally
+   Demap and walks in flight           As section 4. Fills that are not cancelled are written
                                        before the sweep.
    Demap and walk cache writes         The walk cache is emptied, and buckets read before the
                                        demap are not cached after it.

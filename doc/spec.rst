@@ -500,12 +500,16 @@ buffer is full keeps its slot until an entry is free.
 6.5 Cancel
 ~~~~~~~~~~
 
-A walk counts as in flight from the grant of its slot until its last fill has been
-written. A page demap cancels every walk in flight, in a slot or in the fill buffer, whose
-context equals the demap's and whose VA[47:28] equals the demap's, because the page size
-is unknown until the walk ends. A context demap cancels every walk of the context. A
-cancelled walk runs to its end but fills nothing, and its misses get done events with
-``done_fault`` = 0.
+A page demap cancels every walk whose context equals the demap's and whose VA[47:28]
+equals the demap's, because the page size is unknown until the walk ends. A context demap
+cancels every walk of the context. The compare covers the walk slots and the fill buffer.
+A cancelled walk in a slot runs to its end but fills nothing, and its misses get done
+events with ``done_fault`` = 0. In the fill buffer, a matching fill that has not been sent
+to its TLB is dropped, and the misses waiting for it get done events with
+``done_fault`` = 0. A fill that has been sent is no longer cancelled. It is written, and
+the sweep removes it if the demap covers it (section 8), so a walk of another page in the
+same 256 MB region can still fill. The fills of one walk into the two TLBs are sent, and
+therefore dropped or written, independently.
 
 7. Walk Cache
 -------------
@@ -541,10 +545,11 @@ at least one cycle each.
 
 1. The acceptance raises the block signal in the cycle that ends at edge T, so both lookup
    ports and the demap port show ready low from edge T.
-2. In the cycle that starts at edge T every walk in flight is compared with the demap
-   (section 6.5), and the matching ones are marked cancelled, in their slots and in the
-   fill buffer. The walk cache is emptied and the walk cache write permissions are
-   withdrawn (section 7). No fill is sent to a TLB in this cycle.
+2. In the cycle that starts at edge T every walk in a slot and every fill in the fill
+   buffer is compared with the demap (section 6.5). Matching walks are marked cancelled in
+   their slots, and matching fills that have not been sent are dropped. The walk cache is
+   emptied and the walk cache write permissions are withdrawn (section 7). No fill is sent
+   to a TLB in this cycle.
 3. The unit waits until every fill that was in the fill buffer at the compare and was not
    cancelled has been written and reported by ``fill_done``.
 4. The unit stops sending fills and waits until every fill sent to a TLB since the compare
@@ -788,8 +793,8 @@ and checks the hit itself.
 
 The interface specification leaves the following points open, and the models
 fix them as stated. Each rule is one that the RTL must follow, and the
-specification should state it. Rules 9 and 10 are given with the RTL's
-timing, which the lookup pipeline model simplifies (section 11.4).
+specification should state it. Rules 7, 9 and 10 are given as the RTL has
+them, and the lookup pipeline model simplifies them (section 11.4).
 
 #. A free slot starts the oldest unstarted miss of a thread. The order
    between threads is free. When a miss is started, its context and page are
@@ -812,11 +817,12 @@ timing, which the lookup pipeline model simplifies (section 11.4).
    high for it, not from its acceptance. A demap or a TABLE_HI write blocks
    caching of every bucket read before it, and empties the walk cache. The
    Frevo-MMU Interface, section 8.4, gives this point for both.
-#. The demap compare runs in the cycle of acceptance against the walk slots,
-   the fill buffer and the fill write stage, and takes effect at the next
-   edge wherever the walk's result is then. A walk that ends at that edge is
-   cancelled on its way into the fill buffer. A fill written at the edge of
-   acceptance is in the TLB and is removed by the sweep.
+#. The demap compare runs in the cycle of acceptance against the walk slots
+   and the fill buffer, and takes effect at the next edge wherever the
+   walk's result is then. A walk that ends at that edge is cancelled on its
+   way into the fill buffer. A fill sent to its TLB at or before the edge of
+   acceptance is not cancelled. It is written, and the sweep removes it if
+   the demap covers it.
 #. The cancel compare uses the context and VA[47:28], never the exact page,
    because a walk of one page can end with a large page that covers another.
 #. Fills go on between demap acceptance and the start of the sweep. The
@@ -914,8 +920,10 @@ is in the buffer or the write stage and the macro is free, and a set is
 cleared at the edge after its read, where the RTL clears it two edges after
 the read. The idle edges before the sweep of section 8 are therefore left
 out too, and a lookup accepted at the same edge as a demap always gets
-retry. Under its own timing the model checks the order of fills, cancel,
-sweep and lookups, with the properties of section 11.2.
+retry. The model also cancels a matching fill in its write stage, where the
+RTL writes a fill already sent to its TLB and leaves it to the sweep (rule 7).
+Under its own timing the model checks the order of fills, cancel, sweep and
+lookups, with the properties of section 11.2.
 
 11.5 Counterexamples
 ~~~~~~~~~~~~~~~~~~~~
@@ -1570,8 +1578,8 @@ supply connection, sets them again, and stops if any supply pin of any cell is o
    ====================  =====
 
 A cluster stands at the centre of its unit's flip-flops, where later fixes are likely. The
-five clusters are given in the following table, with the places of the ECO runs eco-3 and
-clean-6 (the same in both).
+five clusters are given in the following table, with the places of the ECO runs eco-3,
+clean-6 and clean-7 (the same in each).
 
 .. table:: Spare cell clusters
 
@@ -1617,18 +1625,17 @@ the held nets at the markers instead (run eco-5), or routing every changed net a
 each round (run eco-6), did not settle. The method above took the markers from 31 to none
 in six checks, then the last that the flow allowed, and the sign-off command's routing check and
 DRC deck passed on the result (run eco-8). The limit is now eight checks, for margin; a
-route that settles in six is not changed by it. The clean builds clean-5 and clean-6 gave
-the same markers in each check.
+route that settles in six is not changed by it. The clean builds clean-5, clean-6 and
+clean-7 gave the same markers in each check.
 
 Release 1.1 is signed off with ``signoff/frevo_mmu_eco1.toml``, which includes the same
 limits as release 1.0 and adds the ECO's own goals: at most 200 cells added, none moved,
 and at most 300 nets rerouted (the changed nets and those that the route releases). Its
 ``[frozen]`` table starts from the rebuilt 1.0 database and keeps the ports, pins and
 their order, the outline, the placement of every 1.0 cell and the clock tree. It lists
-the 21 gates that the patch removes. Release 1.1 was signed off on the build of run
-clean-6 (commit de24350), with release run release-2, and again with the macro checks
-derated (section 12.2) on the build of run clean-7 (commit d9c6c3c), with release run
-release-3.
+the 21 gates that the patch removes. Release 1.1 is signed off on the build of run
+clean-7 (commit d9c6c3c), with the macro checks derated (section 12.2), and with release
+run release-3 on that build.
 
 18. Release 1.2
 ---------------

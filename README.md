@@ -15,54 +15,42 @@ centre. Light blue is wiring on M2 to M4, blue on M5 and M6, and orange on M7.
 
 ## Status
 
-Release 1.1 of Frevo-MMU is built from commit de24350 by run `clean-6`: one
-`make -k signoff ECO1_SIGNOFF_FLAGS=--record` from a clean checkout with an empty build
-folder, at that single commit. It rebuilt release 1.0, signed it off with
-`signoff/frevo_mmu.toml`, applied the ECO and signed that off with
-`signoff/frevo_mmu_eco1.toml`: SIGNOFF PASS for both in `func`, `mbist` and `shift` at SS,
-TT and FF, with `signoff/pending` empty. The release run
-(`signoff run signoff/frevo_mmu_eco1.toml --release`, run `release-2`) on the same build
-gave SIGNOFF PASS with 30 checks passed. Release 1.1 adds the read-only identification register IDENT at AHB
-address 0x108 (0x464D0101: part number 0x464D, revision 1.1), 55 spare cells in five
-clusters and 16 revision tie pairs that a metal-only change can flip, as an ECO on the
-release 1.0 layout. From 1.1 on, the views carry a maximum and a minimum timing model at
-each corner, with the derate and the shortest clock-to-output paths that the 1.0 models
-left out.
+Release 1.1 of Frevo-MMU is signed off by run `clean-7`: `make -k` with the targets of
+`make signoff` except `compact-signoff`, from a clean checkout at commit d9c6c3c with an
+empty build folder. It rebuilt release 1.0, signed it off with `signoff/frevo_mmu.toml`,
+applied the ECO and signed that off with `signoff/frevo_mmu_eco1.toml`: SIGNOFF PASS for
+both in `func`, `mbist` and `shift` at SS, TT and FF, with the setup and hold checks of the
+macro inputs derated by 10% (55 ps in place of the Liberty's 50 ps) as the specification
+states, and with `signoff/pending` empty. The own scripts passed on both final netlists.
+The release run (`signoff run signoff/frevo_mmu_eco1.toml --release`, run `release-3`) on
+the same build gave SIGNOFF PASS with 30 checks passed.
 
-The sign-off derates the setup and hold checks of the macro inputs by 10% (55 ps in place
-of the Liberty's 50 ps), as the specification states, from commit d9c6c3c on. Run `clean-7`
-rebuilt releases 1.0 and 1.1 at that commit from a clean checkout with an empty build
-folder, with the targets of `make signoff` except `compact-signoff`. The rebuilt databases
-equal the releases in netlist, placement, pins, SPEF (but its date line), Liberty models and
-LEF, since the 1.0 and 1.1 stages keep the derate off (`MACRO_CHECK_DERATE=0`) and so
-rebuild the released layouts. Both configurations gave SIGNOFF PASS in `func`, `mbist` and
-`shift` at SS, TT and FF, the own scripts passed on both final netlists, and the release run
-`release-3` on that build gave SIGNOFF PASS. Release 1.1 meets the derated checks as
-delivered, with no ECO: its worst macro write hold at FF (ITLB tag, way 1) went from
-+7.3 ps to +2.3 ps and is now the block's worst hold path (`make eco1-macro-report` prints
-both figures).
+Release 1.1 adds the read-only identification register IDENT at AHB address 0x108
+(0x464D0101: part number 0x464D, revision 1.1), 55 spare cells in five clusters and 16
+revision tie pairs that a metal-only change can flip, as an ECO on the release 1.0 layout.
+From 1.1 on, the views carry a maximum and a minimum timing model at each corner, with the
+derate and the shortest clock-to-output paths that the 1.0 models left out.
 
 The RTL and bench changes are patches in `eco/`, the netlist patch is `flow/eco1.tcl`, and
-the kept-wire route is `flow/eco_route_keep.tcl`. In `clean-6` the rebuilt 1.0 database
-equals release 1.0 in netlist, placement and pins, and its SPEF differs only in its date
-line. The ECO added 167 cells and removed 21 gates left without a load, moved and resized
-none, and the sign-off counts 250 nets rerouted. The route kept the wires of 52,235
-untouched nets byte for byte; it routed the 215 changed nets and 25 held nets that the
-router's markers named, among them the clock nets `hclk` and `clknet_leaf_361_clk`. The
-router keeps plain spacing to held (special) wires but not corner spacing, so the route runs
-the router's own rule check and reroutes the nets at its markers with obstructions there;
-the markers went 31, 13, 12, 8, 5 and 0 over six checks (40.9 minutes at 12 threads).
-Two earlier clean builds did not give the release: `clean-4` was cut by the end of a
-session, and `clean-5` (a871e79) failed the grid and IR checks, since `global_connect` had
-skipped the supply pins of the 87 `dont_touch` spare and revision cells; the patch now
-connects them and stops if a supply pin stays open. The records of the ECO's attempts are
-`runs/eco-3.rst` to `runs/eco-8.rst`, and the picture of the ECO with its new cells marked
-is `doc/images/frevo_mmu_eco1_routed.png` (run `clean-6`).
+the kept-wire route is `flow/eco_route_keep.tcl`. The 1.0 and 1.1 flow stages leave the
+macro check derate out (`MACRO_CHECK_DERATE=0`), so that make rebuilds the released
+layouts. In `clean-7` the rebuilt 1.0 database equals release 1.0 in netlist, placement
+and pins, and its SPEF differs only in its date line. The ECO added 167 cells and removed
+21 gates left without a load, moved and resized none, and the sign-off counts 250 nets
+rerouted. The route kept the wires of 52,235 untouched nets byte for byte. It routed the
+215 changed nets and 25 held nets that the router's markers named, among them the clock
+nets `hclk` and `clknet_leaf_361_clk`. The router keeps plain spacing to held (special)
+wires but not corner spacing, so the route runs the router's own rule check and reroutes
+the nets at its markers with obstructions there. The markers went 31, 13, 12, 8, 5 and 0
+over six checks (47.1 minutes at 12 threads). The records of the ECO runs are in `runs/`,
+and the picture of the ECO with its new cells marked is
+`doc/images/frevo_mmu_eco1_routed.png`, drawn from the database of run `clean-6`, which
+`clean-7` rebuilt unchanged.
 
-| Release 1.1 figure | Limit or goal | Measured (`clean-7`, the same layout as `clean-6`) |
+| Release 1.1 figure | Limit or goal | Measured (`clean-7`) |
 |---|---|---|
 | Setup slack at SS, func and mbist | not negative | +51.7 ps (release 1.0: +52.2 ps) |
-| Hold slack at SS, TT and FF, macro checks at 55 ps | not negative | +26.6, +14.5 and +2.3 ps (`clean-6`, at 50 ps: +5.7 ps at FF) |
+| Hold slack at SS, TT and FF, macro checks at 55 ps | not negative | +26.6, +14.5 and +2.3 ps |
 | IDENT reads, bench and final netlist | OKAY, no wait state, in every state | 220 transfers, at most 0 wait states |
 | Cells added, removed, moved, resized | at most 200 added, none moved | 167, 21, 0, 0 |
 | Nets rerouted | at most 300 | 250 of about 52,500 |
@@ -141,16 +129,11 @@ Known weaknesses:
   different digest in each clean build of the same 1.0 database (release-1, release-2 and
   `clean-7`), at the same size. The released copies are not kept, so the differing lines
   have not been read; the timing models written from it are byte-identical.
-- Rule 7 of the specification's protocol model rules (section 11.3) says that the cancel
-  compare covers the fill write stage. In the RTL a fill already sent to a TLB is not
-  cancelled; it is written and then removed by the sweep. The outcome is the same, but
-  the rule's text has not been corrected.
-
 - The 1.0 ECO stage routes the whole block again (37 minutes at 12 threads). The 1.1 ECO
   keeps the wires of untouched nets by routing the changed ones against them as special
   wires. The router does not keep corner spacing to those wires, so the route takes its
-  own rule check and up to eight rounds of reroutes (41 minutes in `eco-8`, `clean-5` and
-  `clean-6`, settling at the sixth check). It releases the held nets that its markers name,
+  own rule check and up to eight rounds of reroutes (47 minutes in `clean-7`, settling at
+  the sixth check). It releases the held nets that its markers name,
   25 of them in 1.1, so not every untouched wire is kept.
 - `l2_req_ready` passes a hold buffer and four gates before the L2 request address
   register. It is the worst setup path at SS (+52.2 ps) and the south input budget is the
@@ -164,7 +147,7 @@ Known weaknesses:
 - The DRC deck runs on the 62 windows of 308 that the command samples.
 - `make views` of the rebuilt 1.0 base now writes the corrected maximum and minimum models
   (`frevo_mmu_WC_max.lib` and the like) in place of the 1.0 models, so the 1.0 model files
-  of release-1 are not rebuilt; the 1.0 database, netlist and placement are (`clean-6`).
+  of release-1 are not rebuilt; the 1.0 database, netlist and placement are (`clean-7`).
 
 ## Tools
 
