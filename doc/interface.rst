@@ -410,19 +410,19 @@ Each 128-bit entry has the following fields. Entry e of a bucket is at byte offs
 
 .. table:: Page table entry
 
-   =========  =======  ==========================================================
-   Bits       Field    Description
-   =========  =======  ==========================================================
-   15:0       CTX      Context
+   =========  ========  ==========================================================
+   Bits       Field     Description
+   =========  ========  ==========================================================
+   15:0       CTX       Context
    25:16      reserved
-   26         V        Valid
-   28:27      SIZE     Page size k
-   63:29      VA       VA[47:13]; bits below the page size are ignored
-   90:64      PA       PA[39:13]; bits below the page size are ignored
+   26         V         Valid
+   28:27      SIZE      Page size k
+   63:29      VA        VA[47:13]; bits below the page size are ignored
+   90:64      PA        PA[39:13]; bits below the page size are ignored
    95:91      reserved
-   103:96     ATTR     Attributes, returned with a hit
+   103:96     ATTR      Attributes, returned with a hit
    127:104    reserved
-   =========  =======  ==========================================================
+   =========  ========  ==========================================================
 
 An entry matches a walk of page size k when V is 1, SIZE is k, CTX equals the context, and
 VA agrees with the lookup's VA above S(k). The lowest-numbered matching entry of a bucket

@@ -1720,14 +1720,14 @@ following tables, in core coordinates.
 
 .. table:: Height budget, south to north
 
-   ============================================  ===========  ===============
-   Item                                          Height (um)  y (um)
-   ============================================  ===========  ===============
-   Walk cache, flush with the south edge         46.80        0 to 46.80
-   Walker rows between walk cache and ITLB       28.70        46.80 to 75.50
-   ITLB, two ways, flush with the north edge     43.30        75.50 to 118.80
+   ============================================  ===================  ===============
+   Item                                          Height (um)          y (um)
+   ============================================  ===================  ===============
+   Walk cache, flush with the south edge         46.80                0 to 46.80
+   Walker rows between walk cache and ITLB       28.70                46.80 to 75.50
+   ITLB, two ways, flush with the north edge     43.30                75.50 to 118.80
    DTLB column: rows below, macros, rows above   16.08, 86.69, 16.03
-   ============================================  ===========  ===============
+   ============================================  ===================  ===============
 
 The channels are sized from the buses that they carry. A 20 um channel has 555 M3 and 416
 M5 tracks across its width, and each 21.6 um TLB macro edge has 450 M4 tracks for its
