@@ -159,7 +159,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Pytho
 ## Use
 
 The test command is `bash .ci/run`, which passed in 24 minutes on this machine at commit
-34234a5, with an empty HOME and while a flow run shared the machine. It runs the design,
+67e8ab0, with an empty HOME. It runs the design,
 bench, coverage and mutant checks of the block and of the compact derivative in the
 background while it synthesizes, floorplans and places both through global placement. It
 then holds the placed designs to their constraints (`signoff --early`) and floorplan
